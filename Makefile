@@ -36,8 +36,8 @@ model-tests:
 # ------------------------------------------------------------------------------
 
 ci-function:
-	signoff run signoff/pte_port.toml --only lock,design,bench --out $(CI_OUT)/pte_port
-	signoff run signoff/pte_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/pte_top
+	signoff run signoff/pte_port.toml --only lock,design,bench,coverage --out $(CI_OUT)/pte_port
+	signoff run signoff/pte_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pte_top
 
 # ------------------------------------------------------------------------------
 # Flow in CI
@@ -70,6 +70,6 @@ place: pte_port-place top-place
 signoff:
 	$(MAKE) pte_port-back
 	signoff run signoff/pte_port.toml --out $(PORT_SIGNOFF_OUT)
-	$(MAKE) top-finish
+	$(MAKE) top-finish TOP_PARTITION_VIEWS=$(BACK_VIEWS)
 	signoff run signoff/pte_top.toml --out $(TOP_SIGNOFF_OUT)
 	$(MAKE) own-checks

@@ -218,7 +218,12 @@ KLAYOUT_LEFS       := $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 KLAYOUT_GDS        := $(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
                       $(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-BACK_ENV            = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow FLOW_THREADS=$(FLOW_THREADS) \
+# The back end runs at 8 threads (detailed routing is most of it). Results
+# repeat only at one thread count, so it stays fixed here.
+BACK_THREADS       := 8
+BACK_OPENROAD      := openroad -no_splash -threads $(BACK_THREADS) -exit
+
+BACK_ENV            = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow FLOW_THREADS=$(BACK_THREADS) \
                       FUNC_SDC=$(PORT_FUNC_SDC) STAGE_REPORTS=$(BACK_REPORTS) \
                       QT_QPA_PLATFORM=offscreen
 
@@ -231,7 +236,7 @@ pte_port-route:    $(BACK_BUILD)/6_route.odb
 pte_port-eco:      $(BACK_BUILD)/6_eco.odb
 pte_port-finish:   $(BACK_BUILD)/6_final.gds
 pte_port-views:    $(BACK_VIEWS)/pte_port.lef
-pte_port-back:     pte_port-views
+pte_port-back:     pte_port-finish pte_port-views
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair at SS and FF
@@ -239,13 +244,13 @@ pte_port-back:     pte_port-views
 
 $(BACK_STAMPS)/cts.hash: $(BACK_PLACED) FORCE
 	@$(STAMP) $@ --files $(BACK_PLACED) $(PORT_FUNC_SDC) $(BACK_TCL_COMMON) \
-	    flow/pte_port/cts.tcl --values "tools=$(TOOL_VERSIONS)"
+	    flow/pte_port/cts.tcl --values "threads=$(BACK_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 $(BACK_BUILD)/5_cts.odb: $(BACK_STAMPS)/cts.hash
 	@mkdir -p $(BACK_LOGS) $(BACK_REPORTS)
 	rm -f $@
 	$(BACK_ENV) STAGE_IN=$(BACK_PLACED) STAGE_OUT=$@.$(PORT_RUN) \
-	    $(OPENROAD) -log $(BACK_LOGS)/5_cts.log flow/pte_port/cts.tcl
+	    $(BACK_OPENROAD) -log $(BACK_LOGS)/5_cts.log flow/pte_port/cts.tcl
 	mv $@.$(PORT_RUN) $@
 
 # ------------------------------------------------------------------------------
@@ -255,7 +260,8 @@ $(BACK_BUILD)/5_cts.odb: $(BACK_STAMPS)/cts.hash
 $(BACK_STAMPS)/route.hash: $(BACK_BUILD)/5_cts.odb FORCE
 	@$(STAMP) $@ --files $(BACK_BUILD)/5_cts.odb $(PORT_FUNC_SDC) $(BACK_TCL_COMMON) \
 	    flow/pte_port/route.tcl \
-	    --values "adjustment=$(ROUTE_ADJUSTMENT)" "floor=$(ROUTE_SETUP_FLOOR_PS)" "tools=$(TOOL_VERSIONS)"
+	    --values "adjustment=$(ROUTE_ADJUSTMENT)" "floor=$(ROUTE_SETUP_FLOOR_PS)" \
+	    "threads=$(BACK_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 # The stage stops after global route on overflow, with the congestion
 # report and map in the reports folder, or on setup below the floor.
@@ -265,7 +271,7 @@ $(BACK_BUILD)/6_route.odb: $(BACK_STAMPS)/route.hash
 	$(BACK_ENV) STAGE_IN=$(BACK_BUILD)/5_cts.odb STAGE_OUT=$@.$(PORT_RUN) \
 	    STAGE_SPEF_OUT=$(BACK_BUILD)/6_route.spef \
 	    ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) \
-	    $(OPENROAD) -log $(BACK_LOGS)/6_route.log flow/pte_port/route.tcl
+	    $(BACK_OPENROAD) -log $(BACK_LOGS)/6_route.log flow/pte_port/route.tcl
 	mv $@.$(PORT_RUN) $@
 
 # ------------------------------------------------------------------------------
@@ -274,7 +280,7 @@ $(BACK_BUILD)/6_route.odb: $(BACK_STAMPS)/route.hash
 
 $(BACK_STAMPS)/eco.hash: $(BACK_BUILD)/6_route.odb FORCE
 	@$(STAMP) $@ --files $(BACK_BUILD)/6_route.odb $(BACK_BUILD)/6_route.spef \
-	    $(PORT_FUNC_SDC) $(BACK_TCL_COMMON) flow/pte_port/eco.tcl --values "tools=$(TOOL_VERSIONS)"
+	    $(PORT_FUNC_SDC) $(BACK_TCL_COMMON) flow/pte_port/eco.tcl --values "threads=$(BACK_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 # With nothing to fix the stage writes the routed database unchanged.
 $(BACK_BUILD)/6_eco.odb: $(BACK_STAMPS)/eco.hash
@@ -282,7 +288,7 @@ $(BACK_BUILD)/6_eco.odb: $(BACK_STAMPS)/eco.hash
 	rm -f $@
 	$(BACK_ENV) STAGE_IN=$(BACK_BUILD)/6_route.odb STAGE_OUT=$@.$(PORT_RUN) \
 	    STAGE_SPEF_IN=$(BACK_BUILD)/6_route.spef STAGE_SPEF_OUT=$(BACK_BUILD)/6_eco.spef \
-	    $(OPENROAD) -log $(BACK_LOGS)/6_eco.log flow/pte_port/eco.tcl
+	    $(BACK_OPENROAD) -log $(BACK_LOGS)/6_eco.log flow/pte_port/eco.tcl
 	mv $@.$(PORT_RUN) $@
 
 # ------------------------------------------------------------------------------
@@ -301,13 +307,14 @@ $(BACK_BUILD)/6_final.odb: $(BACK_STAMPS)/finish.hash
 	rm -f $@
 	$(BACK_ENV) PORT_CORNERS="$(BACK_CORNERS)" STAGE_IN=$(BACK_BUILD)/6_eco.odb \
 	    STAGE_OUT=$@.$(PORT_RUN) STAGE_FINAL=$(BACK_BUILD)/6_final \
-	    $(OPENROAD) -log $(BACK_LOGS)/7_final.log flow/pte_port/finish.tcl
+	    $(BACK_OPENROAD) -log $(BACK_LOGS)/7_final.log flow/pte_port/finish.tcl
 	cp $(BACK_SYNTH) $(BACK_BUILD)/6_final_synth.v
 	mv $@.$(PORT_RUN) $@
 
 # KLayout reads the LEFs relative to the DEF's folder, so the technology
 # file is made there. The fakeram and fakeregfile macros have LEF views only
-# and stay empty cells in the GDS.
+# and stay empty cells in the GDS. KLayout takes the format from the file
+# name, so the run's own name ends in .gds.
 $(BACK_BUILD)/6_final.gds: $(BACK_BUILD)/6_final.odb
 	@mkdir -p $(BACK_LOGS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -316,11 +323,11 @@ $(BACK_BUILD)/6_final.gds: $(BACK_BUILD)/6_final.odb
 	rm -f $@
 	GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name=pte_port \
 	    -rd in_def=$(BACK_BUILD)/6_final.def -rd in_files="$(KLAYOUT_GDS)" -rd seal_file= \
-	    -rd out_file=$@.$(PORT_RUN) -rd tech_file=$(BACK_BUILD)/klayout.lyt -rd layer_map= \
+	    -rd out_file=$(BACK_BUILD)/6_final.$(PORT_RUN).gds -rd tech_file=$(BACK_BUILD)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(BACK_LOGS)/7_gds.log 2>&1 \
-	    || { cat $(BACK_LOGS)/7_gds.log; rm -f $@.$(PORT_RUN); exit 1; }
+	    || { cat $(BACK_LOGS)/7_gds.log; rm -f $(BACK_BUILD)/6_final.$(PORT_RUN).gds; exit 1; }
 	! grep -q '^\[ERROR\]' $(BACK_LOGS)/7_gds.log
-	mv $@.$(PORT_RUN) $@
+	mv $(BACK_BUILD)/6_final.$(PORT_RUN).gds $@
 
 # ------------------------------------------------------------------------------
 # Hand-off views for the top
@@ -339,7 +346,7 @@ $(BACK_VIEWS)/pte_port.lef: $(BACK_STAMPS)/views.hash
 	for corner in $(BACK_CORNERS); do \
 	    $(BACK_ENV) PORT_CORNERS=$$corner STAGE_IN=$(BACK_BUILD)/6_final.odb \
 	        STAGE_SPEF_IN=$(BACK_BUILD)/6_final.spef VIEWS_DIR=$(BACK_VIEWS) \
-	        $(OPENROAD) -log $(BACK_LOGS)/8_views_$$corner.log flow/pte_port/abstract.tcl \
+	        $(BACK_OPENROAD) -log $(BACK_LOGS)/8_views_$$corner.log flow/pte_port/abstract.tcl \
 	        || exit 1; \
 	done
 	test -s $@

@@ -5,7 +5,7 @@ Partition route, commit 2af0037
 :Stage: pte_port-route (``flow/pte_port/route.tcl``)
 :RTL commit: 2af0037 with uncommitted RTL changes (partition synthesized at 07:04)
 :Start: the tree database of the clock tree run of this commit
-:Threads: 4, 99 minutes to the fault
+:Threads: 4, 99 minutes to the fault, 104 minutes for the second run
 
 1. Global route
 ===============
@@ -77,9 +77,49 @@ and the routed database is written before fill, so that a fault in the
 last steps costs no second detailed route. The corrected fill was run on
 the tree database (214,527 fillers placed, placement legal).
 
-4. Not checked
+4. Second run
+=============
+
+The stage ran again from the same tree database (``make pte_port-route``
+into ``build/pte_port``). Global route, repair and the marker counts of
+every pass were the same as above. Detailed routing took 87 minutes,
+fill placed the LVT and SLVT fillers, and the router's checker and the
+antenna check found nothing::
+
+    route: 0 antenna violations after detailed route
+    route: 0 router violations
+
+The extracted timing was worse than the global-route estimate at SS.
+The worst 10 paths all start at ``rst_n``, whose 310 ps input budget
+leaves 763 ps for a reset net that repair_design built as a chain of
+eight BUFx24 with 35 to 76 loads each::
+
+    310.0  634.2 v input external delay
+     98.1  831.5 v wire1390/Y (BUFx24_ASAP7_75t_L)
+    133.6  965.1 v load_slew1389/Y (BUFx24_ASAP7_75t_L)
+    132.2 1228.2 v load_slew1378/Y (BUFx24_ASAP7_75t_L)
+    114.7 1389.5 v u_sender_context/load_slew1376/Y (BUFx24_ASAP7_75t_L)
+    -49.8   slack (VIOLATED)
+
+The timing of the two stages is listed below.
+
+=======================  ================  ================
+Figure                    global route      extracted route
+=======================  ================  ================
+Setup WNS SS              -14.7 ps          -49.8 ps
+Setup TNS SS              -513.9 ps         -5461.4 ps
+Setup violators SS        71                341
+Hold WNS SS               19.0 ps           15.4 ps
+Setup WNS FF              189.3 ps          123.9 ps
+Hold WNS FF               10.0 ps           7.6 ps
+Register skew SS / FF     41.5 / 25.7 ps    42.9 / 30.8 ps
+Router violations         none run          0
+=======================  ================  ================
+
+5. Not checked
 ==============
 
-Nothing after detailed routing ran: no antenna check on the routed
-wires beyond the router's own (0 found), no extraction and no ECO. The
-stage was run again from the tree with the fix.
+The reset net needs a balanced buffer tree, or a register stage per
+unit in the RTL, and neither was tried. No flat timing with the top ran.
+SRAM timing rests on the typical-only fakeram and fakeregfile views, so
+the SRAM path figures are estimates.

@@ -6,7 +6,9 @@ include = "signoff/pte_top.limits.toml"
 design  = "designs/pte_top.json"
 
 [vars]
-partition_views = "build/pte_port/views"
+partition_views  = "build/pte_port/views"
+partition_layout = "build/pte_port/6_final.gds"
+partition_run    = "build/pte_port_be/signoff_full/report.json"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -30,9 +32,9 @@ sdc  = ["constraints/pte_top.shift.sdc"]
 [[macro]]
 name   = "pte_port"
 lef    = "$partition_views/pte_port.lef"
-gds    = "build/pte_port/6_final.gds"
+gds    = "$partition_layout"
 lib    = { slow = "$partition_views/pte_port_SS.lib", typical = "$partition_views/pte_port_TT.lib", fast = "$partition_views/pte_port_FF.lib" }
-report = "build/pte_port_be/signoff_full/report.json"
+report = "$partition_run"
 
 [[macro]]
 name  = "fakeram_256x64"

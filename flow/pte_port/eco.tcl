@@ -58,6 +58,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The routed database keeps no global routes, and the repair's buffering
+# needs them (RSZ-0074 without), so global route runs again first.
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -congestion_iterations 50
 global_route -start_incremental
 repair_timing -setup -repair_tns 0 -max_iterations 200
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]

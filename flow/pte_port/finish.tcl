@@ -25,6 +25,18 @@ set_false_path -from [get_ports scan_en]
 # Hand-off files
 # ------------------------------------------------------------------------------
 
+# Port buffering left a few inner nets with their port's name (the port
+# itself hangs on the buffer's output net). A netlist writer then joins the
+# two, which reads as a loop and two drivers, so those nets are renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set port [$block findBTerm [$net getName]]
+    if {$port ne "NULL" && [$port getNet] ne $net} {
+        puts "finish: inner net [$net getName] renamed [$net getName]_inner"
+        $net rename "[$net getName]_inner"
+    }
+}
+
 # Everything is written before extraction, which drops the router's patches.
 global_connect
 write_db  $::env(STAGE_OUT)

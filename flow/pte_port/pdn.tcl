@@ -50,11 +50,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macro grid
 # ------------------------------------------------------------------------------
 
-# The SRAMs' supply rails run east-west on M4 and take vias from the M5
-# straps that cross them.
+# The SRAMs' supply rails run east-west on M4. The core straps cross an
+# 8.4 um register file only once or twice, and the drop along its rails
+# then reached 1.0% (the partition's share of the static IR limit), so
+# each macro gets M5 straps of its own at 1.08 um, tied to the M6 straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default \
     -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe  -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

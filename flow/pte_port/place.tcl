@@ -30,8 +30,95 @@ estimate_parasitics -placement
 # Electrical repair
 # ------------------------------------------------------------------------------
 
+# Timing-driven global placement already buffered the reset net as a
+# chain. Those buffers are taken out before port buffering, so that the
+# tree below starts from every load.
+proc reset_buffers {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend names [$inst getName]
+            lappend names {*}[reset_buffers [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $names
+}
+set chain [reset_buffers [[[ord::get_db_block] findBTerm rst_n] getNet]]
+puts "reset tree: [llength $chain] chain buffers removed"
+if {[llength $chain] > 0} {
+    remove_buffers {*}$chain
+}
+
 # Every switching port gets its own buffer at the pin.
 buffer_ports -inputs -outputs
+
+# ------------------------------------------------------------------------------
+# Reset fanout tree
+# ------------------------------------------------------------------------------
+
+# rst_n reaches about 10,000 gates. Slew repair alone strings BUFx24 cells
+# into a chain across the partition (813 ps after routing), so the net gets
+# a tree of buffers first: loads are cut into groups by location, each
+# group gets a buffer at its centroid, and the level above is cut the same
+# way until one driver is left.
+proc build_fanout_tree {net_name buffer_cell group_size} {
+    set block [ord::get_db_block]
+    set level 0
+    while {1} {
+        set loads {}
+        foreach iterm [[$block findNet $net_name] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list [$iterm getName /] $x $y]
+            }
+        }
+        set count [llength $loads]
+        if {$count <= $group_size} break
+
+        set groups  [expr {($count + $group_size - 1) / $group_size}]
+        set columns [expr {int(ceil(sqrt($groups)))}]
+        set per_column [expr {($count + $columns - 1) / $columns}]
+        set by_x [lsort -real -index 1 $loads]
+        set index 0
+        for {set column 0} {$column < $columns} {incr column} {
+            set slice [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
+            set slice [lsort -real -index 2 $slice]
+            for {set first 0} {$first < [llength $slice]} {incr first $group_size} {
+                set group [lrange $slice $first [expr {$first + $group_size - 1}]]
+                set sum_x 0
+                set sum_y 0
+                set pins {}
+                foreach load $group {
+                    lassign $load name x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    lappend pins [get_pins $name]
+                }
+                set units [[$block getTech] getDbUnitsPerMicron]
+                set x [expr {$sum_x / [llength $group] / double($units)}]
+                set y [expr {$sum_y / [llength $group] / double($units)}]
+                set name reset_tree_${level}_$index
+                insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $pins \
+                    -location [list $x $y] -buffer_name $name -net_name $name
+                incr index
+            }
+        }
+        puts "reset tree: level $level, $count loads in $index groups"
+        incr level
+    }
+}
+
+set port_net [[[ord::get_db_block] findBTerm rst_n] getNet]
+foreach iterm [$port_net getITerms] {
+    foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+            set reset_net [[$output getNet] getName]
+        }
+    }
+}
+build_fanout_tree $reset_net BUFx12f_ASAP7_75t_L 24
+
 repair_design -slew_margin 10 -cap_margin 10
 
 # ------------------------------------------------------------------------------
