@@ -179,12 +179,12 @@ I8    The register crossing's toggles have no reset,  minor     None: a reset mu
       so a four-state simulation starts them                    The check judges the outputs that do not  resets
       unknown and they stay unknown.                            depend on them and lists the rest.
 
-I9    After TOKEN_SIZE rises from 1 to 64 while a     serious   Open. The picks in flight are computed    ordering with
-      sender is picked every cycle, the picks in                with the new size; carrying each pick's   +token_raise_length=400
-      flight are computed at 64 beats and the                   size from the pick to its computation
-      sender reaches 272 outstanding beats, past                is the planned fix.
-      the limit of interface section 7.1. Its 8-bit
-      count wraps and a correct frame halts it.
+I9    After TOKEN_SIZE rises from 1 to 64 while a     serious   Each pick carries the size of its room    ordering with
+      sender is picked every cycle, the picks in                check to its chunk computation, and the   +token_raise_length=400
+      flight are computed at 64 beats and the                   chunks left are counted in that size.
+      sender reaches 272 outstanding beats, past                The check for sizes of 12 or less, which
+      the limit of interface section 7.1. Its 8-bit             leaves picks in flight out, is used only
+      count wraps and a correct frame halts it.                 after five cycles at such sizes.
 
 I10   The partition's netlist written from the        serious   Open. Internal nets that shadow a port    structure, flat
       placed database drives ``mac_tx_data[40]`` to             bit are to be renamed in the flow after   timing

@@ -450,7 +450,11 @@ The port picks only while ``pool_room`` is 1, its link count plus 64 is at
 most ``LINK_LIMIT``, and its grant FIFO has room for every grant in flight.
 Until its chunk size is known, each pick in flight counts as 64 beats in
 its sender's outstanding count and in the link count, so that neither limit
-can be passed by picks that are not yet computed.
+can be passed by picks that are not yet computed. While ``TOKEN_SIZE`` stays
+at 12 or less, the sender's count leaves picks in flight out, because five
+chunks of at most 12 beats cannot take a count of 191 past 255. This starts
+with the picks made in the sixth cycle after the register takes such a
+value.
 
 7.2 Messages
 ------------
@@ -480,6 +484,10 @@ g is computed returns all 64 and sends no grant frame. So does a pick that
 finds no beats left to grant, which can happen while the pick of a last chunk
 is still in flight. Otherwise the
 sender's outstanding count and the port's link count rise by g.
+
+A write of ``TOKEN_SIZE`` applies to the picks made from the second cycle
+after the register takes the new value. A pick keeps its size until g is
+computed, so a write never changes a pick in flight.
 
 8 Data landing
 ==============

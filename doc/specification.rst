@@ -279,9 +279,13 @@ old epoch.
 
 A sender is eligible when it is RUNNING, its current message has beats that
 no pick has covered, and its outstanding beats plus 64 for each of its picks
-in flight are at most 191. The port picks only while ``pool_room`` is 1, its
-grant FIFO has room, and its link count plus 64 for each of its picks in
-flight, plus 64, is at most ``LINK_LIMIT``. Counting picks in flight at 64
+in flight are at most 191. For chunks of 12 beats or less the picks in
+flight are left out of this sum, since five such chunks from 191 stay within
+255. This check is taken only once ``TOKEN_SIZE`` has been 12 or less in
+each of the last five cycles, so that no pick of a larger size is still in
+flight. The port picks only while ``pool_room`` is 1, its grant FIFO has
+room, and its link count plus 64 for each of its picks in flight, plus 64,
+is at most ``LINK_LIMIT``. Counting picks in flight at 64
 beats keeps every sender's outstanding count within 255, the width of its
 ``SENDER_STATUS`` field, and the link count within ``LINK_LIMIT``, even when
 one sender is picked in consecutive cycles.
@@ -297,6 +301,14 @@ message's next grant offset and debits 64 beats from the pool. When the
 chunk is computed, 64 − g beats are returned and the sender's outstanding
 count and the link count rise by g. A pick that is stale when its chunk is
 computed returns all 64 beats and sends no grant frame.
+
+The size of a chunk is the ``TOKEN_SIZE`` that its pick's eligibility was
+checked with, which the register held two cycles before the pick. It
+travels with the pick to the chunk computation, so a later write never
+changes a pick in flight and never passes the room that the check counted
+on. The chunks of the message still to pick are counted in the same size,
+so that a sender is left with no chunk to pick only when its last grant
+takes every beat.
 
 4.6 Landing
 -----------

@@ -7,6 +7,7 @@ module pte_grant_state (
   input  logic         rst_n,
 
   input  logic [6:0]   token_size,
+  input  logic [6:0]   eligible_token,
   input  logic [15:0]  link_limit,
 
   input  logic         pool_room,
@@ -114,9 +115,9 @@ module pte_grant_state (
   // The valid bits are cleared at every epoch step, so six epoch bits in
   // word 1 only have to tell apart writes that were in flight at the step.
 
-  // Chunks of up to token_size beats in a count of beats, 8 standing for 8
-  // or more
-  logic [9:0] token_multiple [8];
+  // Chunks in a count of beats, from the multiples of the chunk size, 8
+  // standing for 8 or more
+  logic [7:0][9:0] token_multiple;
 
   always_comb begin
     for (int multiple = 0; multiple < 8; multiple++) begin
@@ -124,11 +125,11 @@ module pte_grant_state (
     end
   end
 
-  function automatic logic [3:0] chunk_count(input logic [15:0] beats);
+  function automatic logic [3:0] chunk_count(input logic [15:0] beats, input logic [7:0][9:0] multiples);
     logic [3:0] chunks;
     chunks = 4'd0;
     for (int multiple = 0; multiple < 8; multiple++) begin
-      chunks = chunks + 4'(beats > {6'd0, token_multiple[multiple]});
+      chunks = chunks + 4'(beats > {6'd0, multiples[multiple]});
     end
     return chunks;
   endfunction
@@ -137,11 +138,12 @@ module pte_grant_state (
   // Pick register (edge p+1)
   // ---------------------------------------------------------------------------
 
-  // The pick register holds the sender only. Its epoch is read in the next
-  // cycle, and a step of the epoch in the pick's own cycle marks the pick
-  // stale, so that no 64-way select follows the pick.
+  // The pick register holds the sender and no epoch. The epoch is read in
+  // the next cycle, and a step of the epoch in the pick's own cycle marks
+  // the pick stale, so that no 64-way select follows the pick.
   logic       pick_held_valid;
   logic [5:0] pick_held_sender;
+  logic [6:0] pick_held_token;
   logic       base_load_held;
 
   always_ff @(posedge clk) begin
@@ -160,6 +162,12 @@ module pte_grant_state (
     if (pick_valid) begin
       pick_held_sender <= pick_sender;
     end
+  end
+
+  // The size of the pick's room check is taken in every cycle, so that the
+  // pick's valid gains no further load.
+  always_ff @(posedge clk) begin
+    pick_held_token <= eligible_token;
   end
 
   // ---------------------------------------------------------------------------
@@ -187,6 +195,7 @@ module pte_grant_state (
   // current while its sender's epoch does not move after the pick.
   logic       read_held_valid;
   logic [5:0] read_held_sender;
+  logic [6:0] read_held_token;
   logic [7:0] read_held_epoch;
   logic       read_held_fresh;
   logic       read_held_word_valid;
@@ -207,6 +216,7 @@ module pte_grant_state (
   always_ff @(posedge clk) begin
     if (pick_held_valid) begin
       read_held_sender <= pick_held_sender;
+      read_held_token  <= pick_held_token;
       read_held_epoch  <= epoch_flat[8*pick_held_sender +: 8];
     end
   end
@@ -260,17 +270,19 @@ module pte_grant_state (
   assign word_offset       = word0_now[15:0];
   assign word0_current     = read_held_word_valid && (word0_now[39:32] == read_held_epoch);
   assign compute_current   = read_held_valid && read_held_fresh && !epoch_event[read_held_sender];
-  assign left_within_token = (word_left <= {9'd0, token_size});
+  assign left_within_token = (word_left <= {9'd0, read_held_token});
   assign compute_left      = word0_current ? word_left : 16'd0;
   assign compute_real      = compute_current && word0_current && (word_left != 16'd0);
 
+  // The chunk takes the size that its pick carried, never a later
+  // TOKEN_SIZE, because the pick's room check counted on that size.
   always_comb begin
     if (!word0_current) begin
       compute_beats = 7'd0;
     end else if (left_within_token) begin
       compute_beats = word_left[6:0];
     end else begin
-      compute_beats = token_size;
+      compute_beats = read_held_token;
     end
   end
 
@@ -290,11 +302,21 @@ module pte_grant_state (
   logic [31:0] after_write;
   logic [31:0] after_prior;
 
-  assign after_read  = word_after_grant(word0_read[31:0], token_size);
-  assign after_write = word_after_grant(write0_data[31:0], token_size);
-  assign after_prior = word_after_grant(write0_prior_data[31:0], token_size);
+  assign after_read  = word_after_grant(word0_read[31:0], read_held_token);
+  assign after_write = word_after_grant(write0_data[31:0], read_held_token);
+  assign after_prior = word_after_grant(write0_prior_data[31:0], read_held_token);
 
   // Chunks left before this grant, for the eligibility in the next cycle
+  // They are counted in the grant's own size, so that a message's last
+  // refresh leaves no chunk to pick exactly when its grant takes every beat.
+  logic [7:0][9:0] pick_multiple;
+
+  always_comb begin
+    for (int multiple = 0; multiple < 8; multiple++) begin
+      pick_multiple[multiple] = 10'(multiple) * {3'd0, read_held_token};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refresh_valid <= 1'b0;
@@ -305,7 +327,7 @@ module pte_grant_state (
 
   always_ff @(posedge clk) begin
     refresh_sender <= read_held_sender;
-    refresh_chunks <= chunk_count(compute_left);
+    refresh_chunks <= chunk_count(compute_left, pick_multiple);
   end
 
   logic [63:0] word0_granted;
@@ -1041,8 +1063,8 @@ module pte_grant_state (
   assign load_epoch      = epoch_flat[8*load_sender +: 8];
 
   // Both chunk counts are formed from their registers, and the load picks one
-  assign load_chunks = ({4{pending_load}}  & chunk_count(pending_descriptor[57:42]))
-                     | ({4{!pending_load}} & chunk_count(announce_descriptor[57:42]));
+  assign load_chunks = ({4{pending_load}}  & chunk_count(pending_descriptor[57:42], token_multiple))
+                     | ({4{!pending_load}} & chunk_count(announce_descriptor[57:42], token_multiple));
 
   // ---------------------------------------------------------------------------
   // Write registers

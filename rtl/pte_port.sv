@@ -204,6 +204,7 @@ module pte_port (
   logic         landed_current;
   logic [3:0]   status_queued;
   logic [63:0]  eligible;
+  logic [6:0]   eligible_token;
   logic [63:0]  epoch_event;
   logic [63:0]  epoch_stepped;
   logic [63:0]  epoch_cleared;
@@ -257,6 +258,7 @@ module pte_port (
     .landed_current    (landed_current),
     .status_queued     (status_queued),
     .eligible          (eligible),
+    .eligible_token    (eligible_token),
     .epoch_event       (epoch_event),
     .epoch_stepped     (epoch_stepped),
     .epoch_cleared     (epoch_cleared),
@@ -340,6 +342,7 @@ module pte_port (
     .clk                 (clk),
     .rst_n               (rst_n),
     .token_size          (token_size),
+    .eligible_token      (eligible_token),
     .link_limit          (link_limit),
     .pool_room           (pool_room),
     .pool_debit          (pool_debit),

@@ -53,6 +53,7 @@ module pte_sender_context (
   input  logic [3:0]   status_queued,
 
   output logic [63:0]  eligible,
+  output logic [6:0]   eligible_token,
   output logic [63:0]  epoch_event,
   output logic [63:0]  epoch_stepped,
   output logic [63:0]  epoch_cleared,
@@ -129,14 +130,30 @@ module pte_sender_context (
   logic [SENDERS-1:0] ninth_each;
   logic [SENDERS-1:0] release_each;
 
-  logic small_chunks;
+  // Chunk size of the room check
+  // Each pick carries the size that its eligibility was checked with, as
+  // eligible_token, and is computed with it. The check for chunks of 12
+  // beats or less counts no picks in flight, so it is taken only after five
+  // cycles of such sizes, when no pick of a larger size is still in flight.
+  logic       small_chunks;
+  logic [3:0] small_history;
+  logic [6:0] token_view;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      small_chunks <= 1'b0;
+      small_chunks  <= 1'b0;
+      small_history <= 4'd0;
     end else begin
-      small_chunks <= (token_size <= 7'd12);
+      small_chunks  <= (token_size <= 7'd12) && (small_history == 4'hF);
+      small_history <= {small_history[2:0], token_size <= 7'd12};
     end
+  end
+
+  // No reset, because both follow TOKEN_SIZE, which a core reset holds at
+  // 64 for longer than the two stages
+  always_ff @(posedge clk) begin
+    token_view     <= token_size;
+    eligible_token <= token_view;
   end
 
   // The outstanding counts take their reset from a register one cycle

@@ -53,7 +53,10 @@ repair_timing -setup -repair_tns 0 -max_iterations 200
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-detailed_placement
+
+# Slew repair can drop a wire buffer over the middle of the SRAM block,
+# farther from a free site than the default search of 27 um reaches.
+detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_repair.rpt
 global_connect
 
