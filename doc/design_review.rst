@@ -169,10 +169,10 @@ I6    Synthesis merges the equal reset registers of   minor     Open. The placed
       the spine and the four partitions into one                the merged register; a register for each
       flop that drives every partition's reset.                 partition is kept if routing needs it.
 
-I7    The partition drives 384 output bits from tie   minor     Open. The bits are listed as static       crossings
-      cells (reserved grant-frame bytes, the low                crossings with their reason.
-      address bits, byte enable 0), which the
-      crossing search takes for asynchronous
+I7    The partition drives 384 output bits from tie   minor     The bits are listed as constant outputs   structure,
+      cells (reserved grant-frame bytes, the low                of the partition, with their reason, and  crossings
+      address bits, byte enable 0), which the                   each gets its constant as its function
+      crossing search takes for asynchronous                    in the partition's Liberty views.
       sources.
 
 I8    The register crossing's toggles have no reset,  minor     None: a reset must never move a toggle.   four-state check,
@@ -186,9 +186,9 @@ I9    After TOKEN_SIZE rises from 1 to 64 while a     serious   Each pick carrie
       the limit of interface section 7.1. Its 8-bit             leaves picks in flight out, is used only
       count wraps and a correct frame halts it.                 after five cycles at such sizes.
 
-I10   The partition's netlist written from the        serious   Open. Internal nets that shadow a port    structure, flat
-      placed database drives ``mac_tx_data[40]`` to             bit are to be renamed in the flow after   timing
-      ``mac_tx_data[45]`` twice, because an                     port buffering.
+I10   The partition's netlist written from the        serious   The finish stage renames every inner net  structure, flat
+      placed database drives ``mac_tx_data[40]`` to             that carries a port's name before the     timing
+      ``mac_tx_data[45]`` twice, because an                     netlist is written.
       internal net keeps the port bit's name after
       port buffering.
 

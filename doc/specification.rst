@@ -765,22 +765,27 @@ Run               Purpose
 workload          sustained traffic on every port, landed throughput and the activity for
                   power
 grants            one pick per cycle on every port with mixed weights, the round-robin order,
-                  and the return of every beat by a drop of all senders
+                  the return of every beat by a drop of all senders, and every sender granted
+                  up to its outstanding limit in chunks of 12 beats
 latency           uncontended data, occupancy and grant latencies at the pins
 contexts          transitions, hints, halts, stale data, drop and add in mid-message, commands
-                  at every point of a grant's pipeline, repeated drops and re-adds, and a core
-                  reset followed by EPOCH_BASE
+                  at every point of a grant's pipeline, repeated drops and re-adds, a protocol
+                  error of every sender in each state, ``EPOCH_BASE`` written in mid-message,
+                  a drop and add in the cycle of an announcement to each sender with eight
+                  descriptors queued, and a core reset followed by ``EPOCH_BASE``
 backpressure      ``mac_tx_ready`` low in random bursts, ``nocN_wr_ready`` low within the
                   stall limit and beyond it in mid-frame
 pool              four ports granting at the reserve, returns and credits, and the load
                   exchange after a core reset
 resets            each reset alone and both together, at minimum length, in mid-traffic and in
-                  each cycle of a register transfer, and an access in the first cycle after
-                  each
+                  each cycle of a register transfer, an access in the first cycle after each,
+                  and the first pick after a core reset
 ahb               register map, responses, wait states and ERROR cases
 idle              idle links for the idle-power figure
 ordering          A, B, A picks in three cycles, one-chunk messages of one sender, multi-chunk
-                  messages with a long round trip, and back-to-back short messages
+                  messages with a long round trip, back-to-back short messages, queues
+                  refilled to eight while their next descriptors wait to be read, and
+                  ``TOKEN_SIZE`` raised from 1 to 64 and lowered to 3 in mid-message
 random            random traffic, settings, commands and faults on every port
 ================  ============================================================================
 

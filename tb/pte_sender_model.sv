@@ -108,6 +108,13 @@ module pte_sender_model #(
     record = model.sender[s];
     if (record.pending || !(record.state == STOPPED || record.state == RUNNING)) return;
     if (record.lengths.size() + model.announces_in_flight[s] >= settings_now.max_queued) return;
+
+    // A message's slot is freed when its last beat reaches the NoC, up to the
+    // data latency bound after the scoreboard saw it, so an announcement that
+    // takes the eighth slot waits that long
+    if (record.lengths.size() + model.announces_in_flight[s] >= QUEUE_DEPTH - 1 &&
+        cycle - record.landed_cycle < 16) return;
+
     length = random_range(settings_now.length_low, settings_now.length_high);
     length = length - length % settings_now.length_multiple;
     if (length < 1) length = settings_now.length_multiple;

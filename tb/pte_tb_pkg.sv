@@ -276,6 +276,8 @@ package pte_tb_pkg;
     int          land_offset  = 0;
     int          outstanding  = 0;
     bit          pending      = 1'b0;
+    longint      landed_cycle = -1000;
+    bit          ninth_unsure = 1'b0;
 
     // Announcements that met a command on this sender, and those the new
     // context may have queued, taken up by its first grant
@@ -366,6 +368,7 @@ package pte_tb_pkg;
 
     // Observations
     longint      first_grant_cycle;
+    int          first_grant_sender;
     longint      first_write_cycle;
     int          grants_in_window;
     int          writes_in_window;
@@ -406,6 +409,7 @@ package pte_tb_pkg;
       uncertain     = 1'b0;
       reconcile_frames.delete();
       first_grant_cycle = -1;
+      first_grant_sender = -1;
       first_write_cycle = -1;
       first_payload_cycle = -1;
       order_check   = 1'b0;
@@ -517,7 +521,13 @@ package pte_tb_pkg;
         hint_high++;
         if (!r.pending) hint_low++;
       end else if (r.bases.size() >= QUEUE_DEPTH) begin
-        protocol_error(s);
+        // A command on this sender may clear the queue first
+        if (r.pending) begin
+          r.ninth_unsure = 1'b1;
+          error_high++;
+        end else begin
+          protocol_error(s);
+        end
       end else begin
         if (r.pending) hint_high++;
         r.bases.push_back(base);
@@ -576,6 +586,29 @@ package pte_tb_pkg;
       sender[s].tentative_lengths.delete();
     endfunction
 
+    // A drop and add that met an announcement to a full queue: STOPPED one
+    // epoch later if the ninth descriptor came first, RUNNING with the
+    // announcement queued if the command came first, and never HALTED
+    function void settle_ninth(int s, logic [31:0] status);
+      SenderRecord r = sender[s];
+      if (!r.ninth_unsure) return;
+      r.ninth_unsure = 1'b0;
+      if (status[1:0] == 2'(STOPPED) && status[15:8] == r.epoch + 8'd1) begin
+        r.epoch = r.epoch + 8'd1;
+        error_low++;
+      end else if (status[1:0] == 2'(RUNNING) && status[15:8] == r.epoch &&
+                   r.tentative_bases.size() > 0) begin
+        r.bases   = r.tentative_bases;
+        r.lengths = r.tentative_lengths;
+        r.state   = RUNNING;
+        error_high--;
+      end else begin
+        fail($sformatf("%s: SENDER_STATUS %08h after a drop and add met an announcement to a full queue, STOPPED with epoch %0d or RUNNING with epoch %0d expected",
+                       where(s), status, r.epoch + 8'd1, r.epoch));
+      end
+      settle_tentative(s);
+    endfunction
+
     function void load_epochs(logic [7:0] value);
       for (int s = 0; s < SENDERS; s++) begin
         if (sender[s].state == RUNNING) ghosts[s].push_back(sender[s].copy());
@@ -611,6 +644,7 @@ package pte_tb_pkg;
       r.outstanding--;
       link_count--;
       if (r.lengths.size() > 0 && r.land_offset >= r.lengths[0]) begin
+        r.landed_cycle = cycle;
         landed_bases[s].push_back(r.bases.pop_front());
         landed_lengths[s].push_back(r.lengths.pop_front());
         if (landed_bases[s].size() > 4) begin
@@ -815,7 +849,10 @@ package pte_tb_pkg;
         return 0;
       end
       grants_per_sender[s]++;
-      if (first_grant_cycle < 0) first_grant_cycle = cycle;
+      if (first_grant_cycle < 0) begin
+        first_grant_cycle  = cycle;
+        first_grant_sender = s;
+      end
       grants_in_window++;
       if (destination != {remote_prefix, 6'(s)})
         fail($sformatf("%s: grant DST %012h, expected %012h", where(s), destination,

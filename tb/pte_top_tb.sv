@@ -70,7 +70,7 @@ module pte_top_tb;
   real    period_ns      = 1.176;
   real    hclk_period_ns = 2.0;
   string  test_name      = "workload";
-  int     token_raise_length = 60;
+  int     token_raise_length = 400;
   int     seed           = 1;
   longint watchdog_cycles = 200000;
   real    minimum_reset_ns;
@@ -964,7 +964,7 @@ module pte_top_tb;
     int     effective;
     int     waited;
     bit     done;
-    watchdog_cycles   = 12000;
+    watchdog_cycles   = 16000;
     u_memory.capacity = 60000;
     start_up();
     // No pick until every message is loaded
@@ -1044,6 +1044,27 @@ module pte_top_tb;
 
     // A drop of every sender returns every granted beat
     for (int p = 0; p < PORTS; p++) command(p, ALL_SENDERS, '0, '0);
+    wait_cycles(60);
+    for (int p = 0; p < PORTS; p++) check_counters(p);
+    check_pool();
+
+    // Chunks of 12 beats: every sender is granted up to its outstanding
+    // limit and stops there (section 7.1)
+    for (int p = 0; p < PORTS; p++) begin
+      port_write(p, TOKEN_SIZE, 32'd12);
+      add_senders(p, ALL_SENDERS);
+    end
+    announce_every_sender(400, 400);
+    wait_quiet(4000, 1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < SENDERS; s++) begin
+        if (models[p].sender[s].outstanding < 180)
+          fail($sformatf("port %0d sender %0d: granting stopped at %0d outstanding beats", p, s,
+                         models[p].sender[s].outstanding));
+      end
+      check_counters(p);
+      command(p, ALL_SENDERS, '0, '0);
+    end
     wait_cycles(60);
     for (int p = 0; p < PORTS; p++) check_counters(p);
     check_pool();
@@ -1570,12 +1591,204 @@ module pte_top_tb;
     check_pool();
   endtask
 
+  // EPOCH_BASE written while six senders are in mid-message: their later
+  // picks are stale and send no grant frame, and their outstanding beats stay
+  // counted until a drop returns them (section 6.3)
+  task automatic contexts_epoch_base_active(int p);
+    logic [63:0] senders = 64'h0000_3F00_0000_0000;
+    int          waited;
+    int          grants_before [SENDERS];
+    int          outstanding;
+    logic [31:0] free_count;
+    settings[p].respond         = 1'b1;
+    settings[p].round_trip_low  = 20;
+    settings[p].round_trip_high = 30;
+    add_senders(p, senders);
+    port_write(p, TOKEN_SIZE, 32'd1);
+    for (int s = 0; s < SENDERS; s++) begin
+      if (senders[s]) void'(announce_at(p, s, random_base(), 3000, -1));
+    end
+    waited = 0;
+    while (models[p].sender[40].grant_offset < 60 && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+
+    // No data frame in flight at the write
+    for (int s = 0; s < SENDERS; s++) if (senders[s]) settings[p].hold[s] = 1'b1;
+    waited = 0;
+    while ((models[p].in_frame || !link_idle(p)) && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(10);
+    port_write(p, EPOCH_BASE, {24'd0, models[p].sender[40].epoch + 8'd100});
+    wait_cycles(20);
+    for (int s = 0; s < SENDERS; s++) grants_before[s] = models[p].grants_per_sender[s];
+    wait_cycles(200);
+    for (int s = 0; s < SENDERS; s++) begin
+      if (models[p].grants_per_sender[s] != grants_before[s])
+        fail($sformatf("port %0d sender %0d: %0d grant frames after EPOCH_BASE was written", p, s,
+                       models[p].grants_per_sender[s] - grants_before[s]));
+    end
+    check(models[p].sender[40].grant_offset < 3000,
+          "bench: the message ended before EPOCH_BASE was written");
+    check_sender(p, 40);
+    check_counters(p);
+
+    // Pool: every pick since has returned its 64 beats
+    waited = 0;
+    while (!u_memory.drained() && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    outstanding = 0;
+    for (int q = 0; q < PORTS; q++) outstanding += models[q].link_count;
+    for (int i = 0; i < 4; i++) begin
+      reg_read(SPINE_POOL_FREE, free_count);
+      check(free_count == 32'(u_memory.expected_free() - outstanding),
+            $sformatf("POOL_FREE %0d after EPOCH_BASE, expected %0d with %0d beats outstanding",
+                      free_count, u_memory.expected_free() - outstanding, outstanding));
+    end
+
+    // Data of the old epoch is stale, and a drop returns the beats
+    for (int s = 0; s < SENDERS; s++) settings[p].hold[s] = 1'b0;
+    wait_quiet(4000, 1'b0);
+    command(p, senders, '0, '0);
+    port_write(p, TOKEN_SIZE, 32'd64);
+    wait_quiet(4000);
+    check_counters(p);
+    check_pool();
+  endtask
+
+  // A drop and add of three senders with eight descriptors queued, while
+  // announcements to them arrive in three cycles in a row. The one that
+  // meets the command's cycle is queued in the new context (section 6.7),
+  // one before it is a ninth descriptor, and no sender is left HALTED. The
+  // states show which one met the command, and the timing is corrected until
+  // the middle sender did, so that the middle moves over every sender.
+  task automatic contexts_full_queue_command(int p);
+    logic [63:0] window;
+    logic [31:0] value;
+    longint      start;
+    longint      took;
+    longint      first;
+    int          s;
+    int          offset = 10;
+    int          states;
+    int          met = 0;
+    settings[p].respond = 1'b0;
+    port_write(p, LINK_LIMIT, 32'd0);
+    start = cycle;
+    reg_write(port_address(p, SCRATCH_WORD), 32'd0);
+    took = cycle - start;
+    for (int target = 0; target < SENDERS; target++) begin
+      window = '0;
+      for (int i = -1; i <= 1; i++) window[(target + i + SENDERS) % SENDERS] = 1'b1;
+      for (int attempt = 0; attempt < 3; attempt++) begin
+
+        // Eight descriptors each, then one announcement each in three cycles
+        command(p, window, window, '0);
+        for (int k = 0; k < QUEUE_DEPTH; k++) begin
+          for (int i = -1; i <= 1; i++) begin
+            void'(announce_at(p, (target + i + SENDERS) % SENDERS, random_base(), 1, -1));
+          end
+        end
+        first = cycle + took + 30;
+        for (int i = -1; i <= 1; i++) begin
+          void'(announce_at(p, (target + i + SENDERS) % SENDERS, random_base(), 1, first + 1 + i));
+        end
+        wait_until_cycle(first + 1 - took + offset);
+        models[p].command_begin(window, window, '0);
+        reg_write(port_address(p, COMMAND), 32'd1);
+        models[p].command_end(window, window, '0);
+        wait_cycles(10);
+
+        // STOPPED: its ninth descriptor came first; RUNNING: queued after the command
+        states = 0;
+        for (int i = -1; i <= 1; i++) begin
+          s = (target + i + SENDERS) % SENDERS;
+          port_write(p, SENDER_SELECT, 32'(s));
+          port_read(p, SENDER_STATUS, value);
+          states = states * 4 + int'(value[1:0]);
+          models[p].settle_ninth(s, value);
+        end
+        if (states == {2'(STOPPED), 2'(RUNNING), 2'(RUNNING)}) begin
+          met++;
+          break;
+        end
+        offset += ((states >> 2) % 4 == STOPPED) ? -1 : 1;
+      end
+    end
+    $display("port %0d: %0d of %0d senders met a drop and add in the cycle of their announcement with eight queued",
+             p, met, SENDERS);
+    check(met >= SENDERS - 8, "bench: too few announcements met the command's cycle");
+    command(p, ALL_SENDERS, '0, '0);
+    port_write(p, LINK_LIMIT, 32'd1024);
+    check_counters(p);
+  endtask
+
+  // Faults of one kind, or of three kinds in turn (-1), for every sender
+  task automatic fault_every_sender(int kind);
+    int kinds [3] = '{FAULT_OPCODE_ZERO, FAULT_HEADER_EOP, FAULT_NOT_RUNNING};
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < SENDERS; s++) begin
+        inject(p, Faults::fault_frame(models[p], s, (kind < 0) ? kinds[s % 3] : kind));
+      end
+    end
+  endtask
+
+  // A protocol error of every sender in each state, each followed by an
+  // announcement: DISABLED and HALTED senders only count the error, and a
+  // STOPPED or RUNNING one is halted, so that its announcement is a hint
+  task automatic contexts_error_every_state();
+    for (int p = 0; p < PORTS; p++) begin
+      settings[p].respond         = 1'b1;
+      settings[p].round_trip_low  = 20;
+      settings[p].round_trip_high = 40;
+    end
+
+    // DISABLED, then added and announced
+    fault_every_sender(FAULT_OPCODE_ZERO);
+    settle_and_count();
+    command_every_port('0, ALL_SENDERS, '0);
+    announce_every_sender(1, 8);
+    settle_and_count();
+
+    // RUNNING
+    fault_every_sender(FAULT_OPCODE_ZERO);
+    announce_every_sender(1, 8);
+    settle_and_count();
+
+    // STOPPED after a sender reset
+    command_every_port('0, '0, ALL_SENDERS);
+    fault_every_sender(-1);
+    announce_every_sender(1, 8);
+    settle_and_count();
+
+    // HALTED, then STOPPED after a drop and add in one command
+    fault_every_sender(FAULT_OPCODE_ZERO);
+    settle_and_count();
+    command_every_port(ALL_SENDERS, ALL_SENDERS, '0);
+    fault_every_sender(-1);
+    announce_every_sender(1, 8);
+    settle_and_count();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < SENDERS; s += 7) check_sender(p, s);
+    end
+    command_every_port(ALL_SENDERS, '0, '0);
+    wait_cycles(20);
+    for (int p = 0; p < PORTS; p++) clear_counters(p);
+    check_pool();
+  endtask
+
   task automatic test_contexts();
-    watchdog_cycles   = 80000;
+    watchdog_cycles   = 100000;
     u_memory.capacity = 12288;
     start_up();
     for (int p = 0; p < PORTS; p++) port_write(p, EPOCH_BASE, 32'h0000_00FC);
     contexts_every_sender();
+    contexts_error_every_state();
     contexts_transitions(0);
     contexts_hints(1);
     contexts_halts();
@@ -1585,6 +1798,8 @@ module pte_top_tb;
     contexts_command_sweep(2);
     contexts_reinit_stream(1);
     contexts_halt_sweep(3);
+    contexts_epoch_base_active(3);
+    contexts_full_queue_command(0);
     for (int p = 0; p < PORTS; p++) check_counters(p);
     check_pool();
     contexts_churn();
@@ -1974,10 +2189,28 @@ module pte_top_tb;
     core_reset(minimum_reset_ns);
     reinitialize(8'hA0);
     for (int p = 0; p < PORTS; p++) begin
+      port_write(p, LINK_LIMIT, 32'd0);
       add_senders(p, ALL_SENDERS);
       settings[p].respond         = 1'b1;
       settings[p].round_trip_low  = 40;
       settings[p].round_trip_high = 80;
+    end
+
+    // The order starts at sender 0 after a reset, whatever it was before
+    for (int p = 0; p < PORTS; p++) begin
+      void'(announce_at(p, 17 + 9 * p, random_base(), 64, -1));
+      void'(announce_at(p, 0, random_base(), 64, -1));
+    end
+    wait_cycles(30);
+    for (int p = 0; p < PORTS; p++) begin
+      models[p].first_grant_cycle = -1;
+      port_write(p, LINK_LIMIT, 32'd1024);
+    end
+    wait_cycles(30);
+    for (int p = 0; p < PORTS; p++) begin
+      check(models[p].first_grant_sender == 0,
+            $sformatf("port %0d: first grant after a core reset to sender %0d, the order starts at sender 0",
+                      p, models[p].first_grant_sender));
     end
     for (int i = 0; i < 2; i++) announce_every_sender(8, 64);
     wait_quiet(8000);
@@ -2473,6 +2706,38 @@ module pte_top_tb;
     port_write(p, TOKEN_SIZE, 32'd64);
   endtask
 
+  // Every sender holds eight one-beat messages. Their first messages land
+  // from sender 63 down to 0, and each sender's next announcement follows
+  // about 20 cycles after its landing, while the senders below it still
+  // wait for their next descriptors: each queue is back at eight before its
+  // next descriptor is read, and every message must still be granted.
+  task automatic ordering_queue_refill(int p);
+    int s;
+    int waited;
+    add_senders(p, ALL_SENDERS);
+    settings[p].respond = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      for (s = 0; s < SENDERS; s++) void'(announce_at(p, s, random_base(), 1, -1));
+    end
+    wait_quiet(4000, 1'b0);
+    settings[p].respond         = 1'b1;
+    settings[p].round_trip_low  = 5;
+    settings[p].round_trip_high = 15;
+    for (int i = 0; i < SENDERS; i++) begin
+      s = SENDERS - 1 - i;
+      inject(p, data_frame(s, models[p].sender[s].epoch, 0, 1, 0));
+      if (i >= 7) void'(announce_at(p, s + 7, random_base(), 1, -1));
+    end
+    waited = 0;
+    while (!link_idle(p) && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(20);
+    for (s = 6; s >= 0; s--) void'(announce_at(p, s, random_base(), 1, -1));
+    wait_quiet(6000);
+  endtask
+
   task automatic test_ordering();
     watchdog_cycles   = 30000;
     u_memory.capacity = 12288;
@@ -2484,6 +2749,12 @@ module pte_top_tb;
       ordering_short_messages(3);
     join
     wait_quiet(4000);
+    fork
+      ordering_queue_refill(0);
+      ordering_queue_refill(1);
+      ordering_queue_refill(2);
+      ordering_queue_refill(3);
+    join
     for (int p = 0; p < PORTS; p++) ordering_token_change(p, 21 + 12 * p, token_raise_length);
     for (int p = 0; p < PORTS; p++) check_counters(p);
     check_sender(0, 3);
