@@ -192,4 +192,21 @@ I10   The partition's netlist written from the        serious   The finish stage
       internal net keeps the port bit's name after
       port buffering.
 
+I11   Slew repair buffers the partition's ``rst_n``   serious   The placement stage takes out that chain  partition sign-off
+      as a chain of ten BUFx24 across the partition,            and builds a tree of BUFx12f by location   slack
+      and after routing the reset paths miss setup              (groups of 24 loads, two levels).
+      by 39 ps at SS.
+
+I12   The register files' supply rails on M4 are      minor     Each SRAM gets M5 straps of its own at    partition sign-off
+      crossed by the core's M5 straps only once or              1.08 um, tied to the M6 straps.           ir
+      twice, and the static drop at their pins is
+      1.0%, at the partition's share of the limit.
+
+I13   The MAC RX register is gated, so its clock      minor     Open. About 370 hold buffers sit in the   partition route
+      arrives about 27 ps after the reference pin               south-west corner at 90% cell density,    record
+      of the inputs' budget, and every RX input                 and global routing after repair leaves
+      bit takes two or three hold buffers.                      overflow there that detailed routing
+                                                                clears. Budgeting the inputs against
+                                                                the gated clock is the planned fix.
+
 ====  ==============================================  ========  ========================================  ======================

@@ -57,8 +57,16 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # Slew repair can drop a wire buffer over the middle of the SRAM block,
 # farther from a free site than the default search of 27 um reaches.
 detailed_placement -max_displacement {1500 300}
-global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_repair.rpt
+
+# Incremental rerouting after repair can leave overflow in the south-west
+# corner (GRT-0232) where the first route had none. The corner holds the
+# first MAC RX pins of the west edge and the first write pins of the south
+# edge, their port buffers and about 370 hold buffers of the gated RX
+# register, at 90% cell density. What is left there is reported and handed
+# to the detailed router, whose markers are counted in the stage's reports.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_1_congestion_repair.rpt
 global_connect
+write_db $::env(STAGE_OUT).global.odb
 
 estimate_parasitics -global_routing
 write_timing_summary 6_2_grt_repair $report_dir

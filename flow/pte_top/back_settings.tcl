@@ -45,13 +45,37 @@ set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_7
 
 # M1 holds only pins, and M8 and M9 only the supply mesh.
 set min_clock_layer     M4
-set route_adjustment    0.25
 set route_threads       $thread_count
+
+# The global router blocks its own top layer over a macro wherever the
+# layer below is obstructed, as M6 is over the partitions. Its range
+# therefore ends one layer above the top's signal layers, on M8 with no
+# capacity, so that M7 keeps its tracks over the partitions.
+set router_top_layer    M8
+
+# Capacity held back on each layer. M6 carries half of the MAC pins across
+# the 8 um strips, and the router already halves M7 over the partitions,
+# since its default via is wide, so both keep more of their tracks.
+set route_adjustments {
+  M2  0.25
+  M3  0.25
+  M4  0.25
+  M5  0.25
+  M6  0.10
+  M7  0.10
+  M8  1.00
+}
 
 # Overflow that the router's extra rounds have not removed by then stays,
 # and the stage stops on it with the congestion report and map.
 set route_congestion_iterations 15
-set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# The SLVT cells sit on rows of their own implant, which take the SLVT
+# fillers.
+set filler_cells {
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 
 # Detailed routing starts only with no overflow and setup within this of met
 # at global route.

@@ -23,9 +23,11 @@ if {![grt::have_routes]} { error "detail_route: grt.odb holds no global routes" 
 # Detailed route
 # ------------------------------------------------------------------------------
 
-set route_args [list -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1 \
-  -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10]
+# The detailed router takes its layers from the block, where global routing
+# left the range up to M8.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+set route_args [list -verbose 1 -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10]
 detailed_route {*}$route_args
 
 # ------------------------------------------------------------------------------
@@ -46,7 +48,10 @@ while {[check_antennas -report_file $report_dir/route_antennas.txt] && $rounds <
 # Fill
 # ------------------------------------------------------------------------------
 
-# The fillers carry rails only, so they go in after routing and touch no wire.
+# The routed database is kept before fill, so that a fault in the last steps
+# costs no second detailed route. The fillers carry rails only, so they go in
+# after routing and touch no wire.
+write_db $build_dir/detail_routed.odb
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

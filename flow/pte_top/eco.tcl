@@ -82,6 +82,13 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The global router's range and adjustments as in the route stage, and the
+# signal layers alone for the detailed router
+set_routing_layers -signal $min_routing_layer-$router_top_layer \
+  -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 remove_fillers
 global_route -start_incremental
 if {$fix_hold} {
@@ -115,7 +122,9 @@ foreach inst [$block getInsts] {
   incr changed
 }
 global_route -end_incremental
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+detailed_route \
   -output_drc $report_dir/eco_${mode}_drc.rpt -verbose 1
 filler_placement $filler_cells
 global_connect

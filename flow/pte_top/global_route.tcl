@@ -26,11 +26,13 @@ file mkdir $report_dir
 # ------------------------------------------------------------------------------
 
 # Signals on M2 to M7, with M1 for pin access only. M8 and M9 carry the
-# supply mesh alone. The far write buses cross the near partitions on M7,
-# the only signal layer over them.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+# supply mesh alone, so the router's M8 has no capacity. The far write
+# buses cross the near partitions on M7, the only signal layer over them.
+set_routing_layers -signal $min_routing_layer-$router_top_layer \
   -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ------------------------------------------------------------------------------
 # Global route and overflow
@@ -55,10 +57,20 @@ proc total_overflow {log} {
 set overflow [total_overflow $route_log]
 write_guides $build_dir/route.guide
 
+# Guides above M7 would leave the detailed router without a layer.
+proc guides_above {path layer} {
+  set count 0
+  foreach line [split [read [open $path]] "\n"] {
+    if {[lindex $line end] eq $layer} { incr count }
+  }
+  return $count
+}
+
 set handle [open $report_dir/route_overflow.txt w]
 puts $handle [format "%-24s %10d" "overflow after route" $overflow]
+puts $handle [format "%-24s %10d" "guides on $router_top_layer" [guides_above $build_dir/route.guide $router_top_layer]]
 close $handle
-if {$overflow > 0} {
+if {$overflow > 0 || [guides_above $build_dir/route.guide $router_top_layer] > 0} {
   write_db $build_dir/grt.failed.odb
   puts "global_route: $overflow gcell overflows; see $report_dir/route_congestion.rpt"
   exit 1
@@ -118,7 +130,11 @@ write_db $build_dir/grt.odb
 
 set setup [tcl::mathfunc::min {*}[lmap corner $repair_corners {worst_slack -max -corner $corner}]]
 set hold  [tcl::mathfunc::min {*}[lmap corner $repair_corners {worst_slack -min -corner $corner}]]
-if {[total_overflow $incremental_log] > 0 || $setup < $route_setup_gate_ps || $hold < $route_hold_gate_ps} {
+if {[total_overflow $incremental_log] > 0 || [guides_above $build_dir/route.guide $router_top_layer] > 0} {
+  puts "global_route: overflow or $router_top_layer guides after repair; detailed routing is not started"
+  exit 1
+}
+if {$setup < $route_setup_gate_ps || $hold < $route_hold_gate_ps} {
   puts "global_route: setup $setup ps and hold $hold ps against the gate of\
     $route_setup_gate_ps and $route_hold_gate_ps ps; detailed routing is not started"
   exit 1

@@ -37,8 +37,14 @@ foreach {name column level orient} $partition_places {
 }
 puts "place: $far_nets far write nets kept free of repeaters"
 
+# scan_en and test_mode are held by case analysis in both modes, and repair
+# leaves a constant net alone, so scan_en would drive every scan flop and
+# clock gate from its port. Their case analysis is lifted for the electrical
+# repair and set again after it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_last_gasp
 join_regions
 detailed_placement

@@ -217,8 +217,13 @@ def stitch(report):
                 sys.exit(f"scan: {port.getName()}/scan_out[{index}] drives nothing")
             loads = [t for t in onward.getITerms() if t.isInputSignal()] + list(onward.getBTerms())
             out.disconnect()
+            # The latch stands beside the next partition's scan input. The
+            # wire between the columns then lies ahead of the latch, which is
+            # open for the low half of the cycle, and not on its half-cycle
+            # path to that partition's first scan flop.
+            near = loads[0] if loads else out
             latched = lockup(f"scan_lockup_{port.getName()}_{index}",
-                             output_net(port, f"scan_out[{index}]"), core_clock, out)
+                             output_net(port, f"scan_out[{index}]"), core_clock, near)
             for load in loads:
                 load.disconnect()
                 load.connect(latched)
