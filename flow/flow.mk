@@ -278,18 +278,28 @@ $(BACK_BUILD)/6_route.odb: $(BACK_STAMPS)/route.hash
 # Timing ECO on extracted parasitics
 # ------------------------------------------------------------------------------
 
+# On the routed database of commit e2db345 the repair stopped with RSZ-0074
+# (a net's rebuilt global route reached 1 of its 8 pins), so the routed
+# database goes to the final stage unchanged unless PORT_ECO=repair.
+PORT_ECO           ?= none
+
 $(BACK_STAMPS)/eco.hash: $(BACK_BUILD)/6_route.odb FORCE
 	@$(STAMP) $@ --files $(BACK_BUILD)/6_route.odb $(BACK_BUILD)/6_route.spef \
-	    $(PORT_FUNC_SDC) $(BACK_TCL_COMMON) flow/pte_port/eco.tcl --values "threads=$(BACK_THREADS)" "tools=$(TOOL_VERSIONS)"
+	    $(PORT_FUNC_SDC) $(BACK_TCL_COMMON) flow/pte_port/eco.tcl \
+	    --values "eco=$(PORT_ECO)" "threads=$(BACK_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 # With nothing to fix the stage writes the routed database unchanged.
 $(BACK_BUILD)/6_eco.odb: $(BACK_STAMPS)/eco.hash
 	@mkdir -p $(BACK_LOGS) $(BACK_REPORTS)
 	rm -f $@
+ifeq ($(PORT_ECO),repair)
 	$(BACK_ENV) STAGE_IN=$(BACK_BUILD)/6_route.odb STAGE_OUT=$@.$(PORT_RUN) \
 	    STAGE_SPEF_IN=$(BACK_BUILD)/6_route.spef STAGE_SPEF_OUT=$(BACK_BUILD)/6_eco.spef \
 	    $(BACK_OPENROAD) -log $(BACK_LOGS)/6_eco.log flow/pte_port/eco.tcl
 	mv $@.$(PORT_RUN) $@
+else
+	cp $(BACK_BUILD)/6_route.odb $@
+endif
 
 # ------------------------------------------------------------------------------
 # Final database, DEF, netlists, SPEF and GDS

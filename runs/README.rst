@@ -34,6 +34,10 @@ T1   pte_top   draft before    place         +66.6     0            not      n/a
                 c4b689c                                             kept
 T2   pte_top   cc240d9         place         +130.4    0            not      n/a       n/a    not kept    T-B
                                                                     kept
+P7   pte_port  draft before    sign-off      -39.0     -3,128.0     3.6      0         0      not kept    P-F
+                e76376c
+P8   pte_port  e2db345         sign-off      -12.3     -64.8        3.5      0         0      10,825      P-G
+T3   pte_top   19f0fb0         global route  +10.0     0            -1.4     0         n/a    not kept    T-F
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -56,4 +60,7 @@ P-E     ``pte_port_cts_2af0037.rst``
 T-C     ``pte_top_cts_placed_abstract.rst``
 T-D     ``pte_top_cts_balance.rst``
 T-E     ``pte_top_route_far_bus_repeaters.rst``
+P-F     ``pte_port_route_2af0037.rst``
+P-G     ``pte_port_route_e2db345.rst``
+T-F     ``pte_top_route_m7_capacity.rst``
 ======  =========================================

@@ -81,3 +81,78 @@ The last 50 markers, all in the south-west corner, took 12 passes::
     [INFO DRT-0199]   Number of violations = 0.
     route: 0 antenna violations after detailed route
     route: 0 router violations
+
+4. ECO stage
+============
+
+The ECO stage rebuilds the global routes of the routed database before
+its repair. Setup repair then stopped on one net::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_grant_state/_20342_/Y'
+    and net 'u_grant_state/_04640_' at grid (78375, 48735): found route to 1 pins, expected 8
+
+Repair by resizing and pin swaps alone stopped on the same net. The
+flow now hands the routed database to the final stage unchanged unless
+``PORT_ECO=repair`` is given, and the ECO is open.
+
+5. Final timing and clock tree
+==============================
+
+The final stage extracted each corner and timed the routed database
+without an ECO. Setup at SS misses by 12.3 ps on 16 endpoints. The failing paths start
+at the RX parser's announcement sender register and end at an
+announcement-queue SRAM (whose timing view is typical only), at the pick
+counts of the sender contexts and at the grant state's error flags.
+
+=======  ==========  ==========  =========  =========
+Corner   Setup WNS   Setup TNS   Hold WNS   Clock skew
+=======  ==========  ==========  =========  =========
+SS       -12.3 ps    -64.8 ps    25.2 ps    58.3 ps
+TT       191.6 ps    0           11.0 ps    46.5 ps
+FF       236.0 ps    0           3.5 ps     40.0 ps
+=======  ==========  ==========  =========  =========
+
+The register tree reaches 9,412 sinks with a mean insertion of 294.4 ps
+at SS and 176.7 ps at FF. The SRAM clock pins sit at 311 to 312 ps at SS.
+The partition grew to 134.784 x 134.460 um (53.0% utilization of cells
+and macros at the floorplan), 0.54 um taller than the routed partition
+of the record ``pte_port_route_2af0037.rst``, so its pins moved and the
+top must be placed again against these views.
+
+6. Sign-off
+===========
+
+The whole sign-off run (``--record``, figures in ``runs/signoff.csv``)
+ended in SIGNOFF FAIL on three checks. The drop at the register files
+fell below the partition's share, and the reset paths no longer appear
+among the worst::
+
+    FAIL  electrical   slew/func/SS: 8 pins over; worst input6963/A 0.421 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.012298 ns (at least 0); 16 of 19118 endpoints miss
+    FAIL  rtl          outputs: wr_be[0]; registers: 22 of 9437 registers' next states differ
+    PASS  ir           drop/VSS: 0.51229 % (at most 1), drop/VDD: 0.46586 % (at most 1)
+    PASS  mutants, gatesim, bench, equiv, drc, lvs, routing, crossings, structure, power
+
+The figures before and after are listed below.
+
+======================  =====================  ====================
+Figure                  older RTL, run P7      this run, P8
+======================  =====================  ====================
+Setup WNS SS            -39.0 ps (rst_n)       -12.3 ps
+Setup TNS SS            -3128.0 ps             -64.8 ps
+Hold WNS                3.6 ps                 3.5 ps
+IR drop VDD / VSS       1.01% / 1.00%          0.47% / 0.51%
+Slew violations         0                      8 pins
+Mutants, all modules    22 of 30               26 of 30
+Synthesis cells         57,397                 57,518
+======================  =====================  ====================
+
+7. Not checked
+==============
+
+The ECO stage did not run, so the setup and slew misses stand. The
+slew misses lie on hold buffers of the south-west corner, where the
+router had the last markers. The RTL comparison's unmatched registers
+were not traced by hand. No flat timing with the top ran, and the top
+has not been placed against these views. Every SRAM path and the IR
+figures rest on the typical-only SRAM views and are estimates.

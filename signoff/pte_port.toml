@@ -5,6 +5,9 @@
 include = "signoff/pte_port.limits.toml"
 design  = "designs/pte_port.json"
 
+[vars]
+partition_build = "build/pte_port"
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
@@ -166,6 +169,6 @@ load_ff = 10.0
 # database was built from, so that the equivalence check compares the two
 # while the front end runs again.
 [files]
-synth = "build/pte_port/6_final_synth.v"
-odb   = "build/pte_port/6_final.odb"
-gds   = "build/pte_port/6_final.gds"
+synth = "$partition_build/6_final_synth.v"
+odb   = "$partition_build/6_final.odb"
+gds   = "$partition_build/6_final.gds"
