@@ -141,9 +141,12 @@ for repeaters, is needed to meet the limit.
 6. Not checked
 ==============
 
-Detailed routing had not converged when this record was written, so
-the routed database, the timing ECO, the final GDS and the sign-off run
-are not covered here. An early sign-off run on the placed database
+Detailed routing left 13,977, 2,805 and then 2,269 markers after its
+first three passes, and the run ended in the fourth pass without writing
+a database, so the routed database, the timing ECO, the final GDS and
+the sign-off run are not covered here. The partition has since been
+routed from commit e2db345 at 0.54 um more height, so the top must be
+placed again against those views. An early sign-off run on the placed database
 passed lock, placement taps, sdc, constrained and exceptions.
 
 The congestion picture of the stage shows no heat map, since the display
