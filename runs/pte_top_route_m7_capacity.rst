@@ -141,9 +141,9 @@ for repeaters, is needed to meet the limit.
 6. Not checked
 ==============
 
-Detailed routing left 13,977, 2,805 and then 2,269 markers after its
-first three passes, and the run ended in the fourth pass without writing
-a database, so the routed database, the timing ECO, the final GDS and
+Detailed routing left 13,977 and 2,805 markers after its first two
+passes and had 2,269 left when the run ended during its fourth pass,
+without writing a database, so the routed database, the timing ECO, the final GDS and
 the sign-off run are not covered here. The partition has since been
 routed from commit e2db345 at 0.54 um more height, so the top must be
 placed again against those views. An early sign-off run on the placed database
