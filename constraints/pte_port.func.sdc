@@ -42,10 +42,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# The far copies drive the write bus to the station with no repeater, about
-# 132 um of M7 (19 fF) and the station's input, hence 20 fF.
+# The far copies drive the write bus to the station with no repeater. The
+# bus plan gives 132 um of M7 (19 fF), but the top's global route measured
+# up to 49 fF on these nets, since most of them reach the station through a
+# strip, so the outputs carry 50 fF.
 set noc_outputs [get_ports {wr_valid wr_addr[*] wr_data[*] wr_be[*]}]
-set_load 20 $noc_outputs
+set_load 50 $noc_outputs
 
 # ------------------------------------------------------------------------------
 # Port budgets (derived in the partition budget datasheet)

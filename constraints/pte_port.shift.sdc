@@ -44,7 +44,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Same far write bus load as in functional mode
-set_load 20 [get_ports {wr_valid wr_addr[*] wr_data[*] wr_be[*]}]
+set_load 50 [get_ports {wr_valid wr_addr[*] wr_data[*] wr_be[*]}]
 
 # ------------------------------------------------------------------------------
 # Port budgets (the top's shift budget at every pin)

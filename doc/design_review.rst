@@ -209,4 +209,11 @@ I13   The MAC RX register is gated, so its clock      minor     Open. About 370 
                                                                 clears. Budgeting the inputs against
                                                                 the gated clock is the planned fix.
 
+I14   Most far write nets reach their station         serious   The partition's write outputs are         partition sign-off
+      through a strip or the spine rather than                  budgeted at 50 fF, so that their drivers  electrical, top
+      straight over the near partition, at up to                are sized for the measured load. Open     sign-off electrical
+      49 fF against the bus plan's 19 fF. The                   for the far ends, whose wire alone
+      partition's BUFx2 outputs then reach the                  exceeds the limit on the longest routes.
+      stations at up to 710 ps of slew at SS.
+
 ====  ==============================================  ========  ========================================  ======================

@@ -278,27 +278,39 @@ $(BACK_BUILD)/6_route.odb: $(BACK_STAMPS)/route.hash
 # Timing ECO on extracted parasitics
 # ------------------------------------------------------------------------------
 
-# On the routed database of commit e2db345 the repair stopped with RSZ-0074
-# (a net's rebuilt global route reached 1 of its 8 pins), so the routed
-# database goes to the final stage unchanged unless PORT_ECO=repair.
-PORT_ECO           ?= none
+# PORT_ECO=none passes the routed database to the final stage unchanged.
+PORT_ECO           ?= repair
 
 $(BACK_STAMPS)/eco.hash: $(BACK_BUILD)/6_route.odb FORCE
 	@$(STAMP) $@ --files $(BACK_BUILD)/6_route.odb $(BACK_BUILD)/6_route.spef \
-	    $(PORT_FUNC_SDC) $(BACK_TCL_COMMON) flow/pte_port/eco.tcl \
+	    $(PORT_FUNC_SDC) $(BACK_TCL_COMMON) flow/pte_port/eco.tcl flow/pte_port/eco_route.tcl \
 	    --values "eco=$(PORT_ECO)" "threads=$(BACK_THREADS)" "tools=$(TOOL_VERSIONS)"
 
-# With nothing to fix the stage writes the routed database unchanged.
+# The route step runs up to four times. After a DRT-1231 stop, the pins
+# named in its log are cleared for the next attempt.
+ECO_ATTEMPTS       := 1 2 3 4
+
 $(BACK_BUILD)/6_eco.odb: $(BACK_STAMPS)/eco.hash
 	@mkdir -p $(BACK_LOGS) $(BACK_REPORTS)
-	rm -f $@
+	rm -f $@ $(BACK_BUILD)/6_eco_placed.odb $(BACK_BUILD)/6_eco_clear.txt
 ifeq ($(PORT_ECO),repair)
-	$(BACK_ENV) STAGE_IN=$(BACK_BUILD)/6_route.odb STAGE_OUT=$@.$(PORT_RUN) \
-	    STAGE_SPEF_IN=$(BACK_BUILD)/6_route.spef STAGE_SPEF_OUT=$(BACK_BUILD)/6_eco.spef \
+	$(BACK_ENV) STAGE_IN=$(BACK_BUILD)/6_route.odb STAGE_OUT=$(BACK_BUILD)/6_eco_placed.odb \
+	    STAGE_SPEF_IN=$(BACK_BUILD)/6_route.spef \
 	    $(BACK_OPENROAD) -log $(BACK_LOGS)/6_eco.log flow/pte_port/eco.tcl
+	touch $(BACK_BUILD)/6_eco_clear.txt
+	for attempt in $(ECO_ATTEMPTS); do \
+	    log=$(BACK_LOGS)/6_eco_route_$$attempt.log; \
+	    $(BACK_ENV) STAGE_IN=$(BACK_BUILD)/6_eco_placed.odb STAGE_OUT=$@.$(PORT_RUN) \
+	        STAGE_SPEF_OUT=$(BACK_BUILD)/6_eco.spef STAGE_CLEAR=$(BACK_BUILD)/6_eco_clear.txt \
+	        $(BACK_OPENROAD) -log $$log flow/pte_port/eco_route.tcl && break; \
+	    grep -q 'DRT-1231' $$log || exit 1; \
+	    sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log \
+	        >> $(BACK_BUILD)/6_eco_clear.txt; \
+	done
 	mv $@.$(PORT_RUN) $@
 else
 	cp $(BACK_BUILD)/6_route.odb $@
+	cp $(BACK_BUILD)/6_route.spef $(BACK_BUILD)/6_eco.spef
 endif
 
 # ------------------------------------------------------------------------------

@@ -94,44 +94,44 @@ reason = "lockup latches between the spine's clock domains and after each partit
 # written by flow/pte_top/bumps.py from the top's grid.
 [power]
 sources.VDD = [
-  ["M9", 30.2, 28.71], ["M9", 30.2, 32.71], ["M9", 30.2, 36.71], ["M9", 30.2, 40.71],
-  ["M9", 30.2, 108.71], ["M9", 30.2, 112.71], ["M9", 30.2, 116.71], ["M9", 30.2, 120.71],
-  ["M9", 30.2, 188.71], ["M9", 30.2, 192.71], ["M9", 30.2, 196.71], ["M9", 30.2, 200.71],
-  ["M9", 30.2, 268.71], ["M9", 30.2, 272.71], ["M9", 30.2, 276.71], ["M9", 30.2, 280.71],
-  ["M9", 73.4, 68.71], ["M9", 73.4, 72.71], ["M9", 73.4, 76.71], ["M9", 73.4, 80.71],
-  ["M9", 73.4, 148.71], ["M9", 73.4, 152.71], ["M9", 73.4, 156.71], ["M9", 73.4, 160.71],
-  ["M9", 73.4, 228.71], ["M9", 73.4, 232.71], ["M9", 73.4, 236.71], ["M9", 73.4, 240.71],
-  ["M9", 116.6, 28.71], ["M9", 116.6, 32.71], ["M9", 116.6, 36.71], ["M9", 116.6, 40.71],
-  ["M9", 116.6, 108.71], ["M9", 116.6, 112.71], ["M9", 116.6, 116.71], ["M9", 116.6, 120.71],
-  ["M9", 116.6, 188.71], ["M9", 116.6, 192.71], ["M9", 116.6, 196.71], ["M9", 116.6, 200.71],
-  ["M9", 116.6, 268.71], ["M9", 116.6, 272.71], ["M9", 116.6, 276.71], ["M9", 116.6, 280.71],
-  ["M9", 159.8, 68.71], ["M9", 159.8, 72.71], ["M9", 159.8, 76.71], ["M9", 159.8, 80.71],
-  ["M9", 159.8, 148.71], ["M9", 159.8, 152.71], ["M9", 159.8, 156.71], ["M9", 159.8, 160.71],
-  ["M9", 159.8, 228.71], ["M9", 159.8, 232.71], ["M9", 159.8, 236.71], ["M9", 159.8, 240.71],
-  ["M9", 203.0, 28.71], ["M9", 203.0, 32.71], ["M9", 203.0, 36.71], ["M9", 203.0, 40.71],
-  ["M9", 203.0, 108.71], ["M9", 203.0, 112.71], ["M9", 203.0, 116.71], ["M9", 203.0, 120.71],
-  ["M9", 203.0, 188.71], ["M9", 203.0, 192.71], ["M9", 203.0, 196.71], ["M9", 203.0, 200.71],
-  ["M9", 203.0, 268.71], ["M9", 203.0, 272.71], ["M9", 203.0, 276.71], ["M9", 203.0, 280.71],
+  ["M9", 30.2, 29.385], ["M9", 30.2, 33.385], ["M9", 30.2, 37.385], ["M9", 30.2, 41.385],
+  ["M9", 30.2, 109.385], ["M9", 30.2, 113.385], ["M9", 30.2, 117.385], ["M9", 30.2, 121.385],
+  ["M9", 30.2, 189.385], ["M9", 30.2, 193.385], ["M9", 30.2, 197.385], ["M9", 30.2, 201.385],
+  ["M9", 30.2, 269.385], ["M9", 30.2, 273.385], ["M9", 30.2, 277.385], ["M9", 30.2, 281.385],
+  ["M9", 73.4, 69.385], ["M9", 73.4, 73.385], ["M9", 73.4, 77.385], ["M9", 73.4, 81.385],
+  ["M9", 73.4, 149.385], ["M9", 73.4, 153.385], ["M9", 73.4, 157.385], ["M9", 73.4, 161.385],
+  ["M9", 73.4, 229.385], ["M9", 73.4, 233.385], ["M9", 73.4, 237.385], ["M9", 73.4, 241.385],
+  ["M9", 116.6, 29.385], ["M9", 116.6, 33.385], ["M9", 116.6, 37.385], ["M9", 116.6, 41.385],
+  ["M9", 116.6, 109.385], ["M9", 116.6, 113.385], ["M9", 116.6, 117.385], ["M9", 116.6, 121.385],
+  ["M9", 116.6, 189.385], ["M9", 116.6, 193.385], ["M9", 116.6, 197.385], ["M9", 116.6, 201.385],
+  ["M9", 116.6, 269.385], ["M9", 116.6, 273.385], ["M9", 116.6, 277.385], ["M9", 116.6, 281.385],
+  ["M9", 159.8, 69.385], ["M9", 159.8, 73.385], ["M9", 159.8, 77.385], ["M9", 159.8, 81.385],
+  ["M9", 159.8, 149.385], ["M9", 159.8, 153.385], ["M9", 159.8, 157.385], ["M9", 159.8, 161.385],
+  ["M9", 159.8, 229.385], ["M9", 159.8, 233.385], ["M9", 159.8, 237.385], ["M9", 159.8, 241.385],
+  ["M9", 203.0, 29.385], ["M9", 203.0, 33.385], ["M9", 203.0, 37.385], ["M9", 203.0, 41.385],
+  ["M9", 203.0, 109.385], ["M9", 203.0, 113.385], ["M9", 203.0, 117.385], ["M9", 203.0, 121.385],
+  ["M9", 203.0, 189.385], ["M9", 203.0, 193.385], ["M9", 203.0, 197.385], ["M9", 203.0, 201.385],
+  ["M9", 203.0, 269.385], ["M9", 203.0, 273.385], ["M9", 203.0, 277.385], ["M9", 203.0, 281.385],
 ]
 sources.VSS = [
-  ["M9", 70.2, 28.71], ["M9", 70.2, 32.71], ["M9", 70.2, 36.71], ["M9", 70.2, 40.71],
-  ["M9", 70.2, 108.71], ["M9", 70.2, 112.71], ["M9", 70.2, 116.71], ["M9", 70.2, 120.71],
-  ["M9", 70.2, 188.71], ["M9", 70.2, 192.71], ["M9", 70.2, 196.71], ["M9", 70.2, 200.71],
-  ["M9", 70.2, 268.71], ["M9", 70.2, 272.71], ["M9", 70.2, 276.71], ["M9", 70.2, 280.71],
-  ["M9", 113.4, 68.71], ["M9", 113.4, 72.71], ["M9", 113.4, 76.71], ["M9", 113.4, 80.71],
-  ["M9", 113.4, 148.71], ["M9", 113.4, 152.71], ["M9", 113.4, 156.71], ["M9", 113.4, 160.71],
-  ["M9", 113.4, 228.71], ["M9", 113.4, 232.71], ["M9", 113.4, 236.71], ["M9", 113.4, 240.71],
-  ["M9", 156.6, 28.71], ["M9", 156.6, 32.71], ["M9", 156.6, 36.71], ["M9", 156.6, 40.71],
-  ["M9", 156.6, 108.71], ["M9", 156.6, 112.71], ["M9", 156.6, 116.71], ["M9", 156.6, 120.71],
-  ["M9", 156.6, 188.71], ["M9", 156.6, 192.71], ["M9", 156.6, 196.71], ["M9", 156.6, 200.71],
-  ["M9", 156.6, 268.71], ["M9", 156.6, 272.71], ["M9", 156.6, 276.71], ["M9", 156.6, 280.71],
-  ["M9", 199.8, 68.71], ["M9", 199.8, 72.71], ["M9", 199.8, 76.71], ["M9", 199.8, 80.71],
-  ["M9", 199.8, 148.71], ["M9", 199.8, 152.71], ["M9", 199.8, 156.71], ["M9", 199.8, 160.71],
-  ["M9", 199.8, 228.71], ["M9", 199.8, 232.71], ["M9", 199.8, 236.71], ["M9", 199.8, 240.71],
-  ["M9", 243.0, 28.71], ["M9", 243.0, 32.71], ["M9", 243.0, 36.71], ["M9", 243.0, 40.71],
-  ["M9", 243.0, 108.71], ["M9", 243.0, 112.71], ["M9", 243.0, 116.71], ["M9", 243.0, 120.71],
-  ["M9", 243.0, 188.71], ["M9", 243.0, 192.71], ["M9", 243.0, 196.71], ["M9", 243.0, 200.71],
-  ["M9", 243.0, 268.71], ["M9", 243.0, 272.71], ["M9", 243.0, 276.71], ["M9", 243.0, 280.71],
+  ["M9", 70.2, 29.385], ["M9", 70.2, 33.385], ["M9", 70.2, 37.385], ["M9", 70.2, 41.385],
+  ["M9", 70.2, 109.385], ["M9", 70.2, 113.385], ["M9", 70.2, 117.385], ["M9", 70.2, 121.385],
+  ["M9", 70.2, 189.385], ["M9", 70.2, 193.385], ["M9", 70.2, 197.385], ["M9", 70.2, 201.385],
+  ["M9", 70.2, 269.385], ["M9", 70.2, 273.385], ["M9", 70.2, 277.385], ["M9", 70.2, 281.385],
+  ["M9", 113.4, 69.385], ["M9", 113.4, 73.385], ["M9", 113.4, 77.385], ["M9", 113.4, 81.385],
+  ["M9", 113.4, 149.385], ["M9", 113.4, 153.385], ["M9", 113.4, 157.385], ["M9", 113.4, 161.385],
+  ["M9", 113.4, 229.385], ["M9", 113.4, 233.385], ["M9", 113.4, 237.385], ["M9", 113.4, 241.385],
+  ["M9", 156.6, 29.385], ["M9", 156.6, 33.385], ["M9", 156.6, 37.385], ["M9", 156.6, 41.385],
+  ["M9", 156.6, 109.385], ["M9", 156.6, 113.385], ["M9", 156.6, 117.385], ["M9", 156.6, 121.385],
+  ["M9", 156.6, 189.385], ["M9", 156.6, 193.385], ["M9", 156.6, 197.385], ["M9", 156.6, 201.385],
+  ["M9", 156.6, 269.385], ["M9", 156.6, 273.385], ["M9", 156.6, 277.385], ["M9", 156.6, 281.385],
+  ["M9", 199.8, 69.385], ["M9", 199.8, 73.385], ["M9", 199.8, 77.385], ["M9", 199.8, 81.385],
+  ["M9", 199.8, 149.385], ["M9", 199.8, 153.385], ["M9", 199.8, 157.385], ["M9", 199.8, 161.385],
+  ["M9", 199.8, 229.385], ["M9", 199.8, 233.385], ["M9", 199.8, 237.385], ["M9", 199.8, 241.385],
+  ["M9", 243.0, 29.385], ["M9", 243.0, 33.385], ["M9", 243.0, 37.385], ["M9", 243.0, 41.385],
+  ["M9", 243.0, 109.385], ["M9", 243.0, 113.385], ["M9", 243.0, 117.385], ["M9", 243.0, 121.385],
+  ["M9", 243.0, 189.385], ["M9", 243.0, 193.385], ["M9", 243.0, 197.385], ["M9", 243.0, 201.385],
+  ["M9", 243.0, 269.385], ["M9", 243.0, 273.385], ["M9", 243.0, 277.385], ["M9", 243.0, 281.385],
 ]
 
 # ------------------------------------------------------------------------------

@@ -58,11 +58,13 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# The routed database keeps no global routes, and the repair's buffering
-# needs them (RSZ-0074 without), so global route runs again first.
+# Repair reads the extracted parasitics. A global route rebuilt on the
+# routed database gave trees that reach only some of a net's pins, and the
+# repair stopped there (RSZ-0074), so the incremental route starts from the
+# routed database itself and only changed nets are routed again.
 set_global_routing_layer_adjustment M2-M6 0.25
-global_route -congestion_iterations 50
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 0 -max_iterations 200
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10
@@ -78,7 +80,7 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
@@ -107,27 +109,7 @@ puts $record [format "%-28s %10d" "nets rerouted" [dict size $changed_nets]]
 
 global_route -end_incremental -congestion_report_file $report_dir/6_4_eco_congestion.rpt
 global_connect
-
-detailed_route \
-    -output_drc           $report_dir/6_4_eco_drc.rpt \
-    -drc_report_iter_step 10 \
-    -verbose              1
-
-set antenna_count [check_antennas -report_file $report_dir/6_4_eco_antennas.txt]
-puts $record [format "%-28s %10d" "antenna violations" $antenna_count]
-
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-
-write_db $::env(STAGE_OUT)
-
-# ------------------------------------------------------------------------------
-# Timing after the ECO
-# ------------------------------------------------------------------------------
-
-extract_for_corners $::env(STAGE_SPEF_OUT)
-write_timing_summary 6_5_eco_end $report_dir
-puts $record [format "%-28s %10.1f" "setup WNS ps after" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $record [format "%-28s %10.1f" "hold WNS ps after"  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $record
+
+# The route guides are kept in the database for the route step.
+write_db $::env(STAGE_OUT)
