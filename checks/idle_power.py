@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import concurrent.futures
 import json
 import os
 import pathlib
@@ -136,6 +137,12 @@ endmodule
 """
 
 
+TRACE_SCOPE = """`verilator_config
+tracing_off -scope "*"
+tracing_on  -scope "idle_power_top.bench.dut*"
+"""
+
+
 def build(args, out, models, netlists):
     design = json.load(open(args.design))
     bench = [f for f in design["bench"]["files"] if f.startswith("tb/")]
@@ -143,16 +150,26 @@ def build(args, out, models, netlists):
         fail(f"no bench files in {args.design}")
     wrapper = out / "idle_power_top.sv"
     wrapper.write_text(WRAPPER)
-    # Verilator 5.046 stops with an internal error in V3Localize when this
-    # bench is built with tracing, unless its gate optimization is off.
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "-fno-gate", "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
-               "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--top-module", "idle_power_top",
-               "--Mdir", str(out / "obj"), "-o", "bench", "--build-jobs", str(args.threads),
-               "--output-split", "20000", "--output-split-cfuncs", "2000",
-               "-CFLAGS", "-O1", "-Itb", "-Irtl",
-               str(models), *args.models, *netlists, *bench, str(wrapper)]
-    run(command, out / "build.log", args.timeout, "verilator build")
+    trace_scope = out / "trace_scope.vlt"
+    trace_scope.write_text(TRACE_SCOPE)
+
+    # Verilator 5.046 stops with an internal error in V3Localize when the
+    # netlists are traced, unless its gate optimization is off. Turning off
+    # localization instead makes it crash, so -fno-gate stays.
+    command = ["verilator", "--cc", "--exe", "--main", "--timing", "--trace-saif", "-fno-gate",
+               "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
+               "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--top-module", "idle_power_top",
+               "--Mdir", str(out / "obj"), "-o", "bench",
+               "--output-split", "20000", "--output-split-cfuncs", "1000", "--output-groups", "24",
+               "-Itb", "-Irtl", str(trace_scope), str(models), *args.models, *netlists, *bench, str(wrapper)]
+    run(command, out / "verilate.log", args.timeout, "verilator")
+
+    # The model is compiled after Verilator has exited, so that its memory is
+    # free. The trace declarations are cold code of about a million calls and
+    # are compiled at -O0, because at -O1 one such file takes ten minutes.
+    command = ["make", "-C", str(out / "obj"), "-f", "Vidle_power_top.mk", "-j", str(args.threads),
+               "OPT_SLOW=-O0", "OPT_FAST=-O1", "OPT_GLOBAL=-O1"]
+    run(command, out / "build.log", args.timeout, "model build")
     return out / "obj" / "bench"
 
 
@@ -192,6 +209,7 @@ def window_saif(start, end, result, duration_ps):
             scope.pop()
     scope = []
     nets = 0
+    flattened = 0
     skipping = None
     with open(result, "w") as handle:
         for line in open(end):
@@ -215,6 +233,12 @@ def window_saif(start, end, result, duration_ps):
                 window = [a - b for a, b in zip(counts, earlier)]
                 if min(window) < 0:
                     fail(f"net {key} counts fewer toggles at the window's end than at its start")
+                # A flattened net keeps its hierarchy in its name (u_ahb_target/net12).
+                # The timer's reader cannot parse such a name, and it names no cell
+                # pin, so it is counted and left out.
+                if "/" in match.group(2):
+                    flattened += 1
+                    continue
                 handle.write(f"{match.group(1)}({match.group(2)} (T0 {window[0]}) (T1 {window[1]}) "
                              f"(TZ {window[2]}) (TX {window[3]}) (TB {window[4]}) (TC {window[5]}){match.group(9)})\n")
                 nets += 1
@@ -225,16 +249,25 @@ def window_saif(start, end, result, duration_ps):
                 handle.write(f"(DURATION {duration_ps})\n")
                 continue
             if stripped.startswith("(INSTANCE "):
-                scope.append(stripped.split()[1])
+                name = stripped.split()[1]
+                scope.append(name)
+                # The timer's reader cannot parse a divider in a name, but it looks a
+                # cell up by the quoted name of (INSTANCE "name" id). A cell of the
+                # flattened top (u_ahb_target/_190_) is written so, with the divider
+                # escaped as the netlist reader stores it.
+                if "/" in name:
+                    indent = line[:len(line) - len(line.lstrip())]
+                    quoted = name.replace("/", "\\\\/")
+                    line = f'{indent}(INSTANCE "{quoted}" {name.replace("/", "_")}\n'
             elif stripped == ")" and scope and len(line) - len(line.lstrip()) == len(scope):
                 scope.pop()
             handle.write(line)
     if nets == 0:
         fail(f"no net activity read from {end}")
-    return nets
+    return nets, flattened
 
 
-def power(args, out, saif, name):
+def power(args, out, saif, name, threads):
     environment = dict(os.environ,
                        POWER_CORNER=args.corner, POWER_PORT_NETLIST=args.port_netlist,
                        POWER_TOP_NETLIST=args.top_netlist,
@@ -245,7 +278,7 @@ def power(args, out, saif, name):
     log = out / f"power_{name}.log"
     try:
         with open(log, "w") as handle:
-            status = subprocess.run(["sta", "-no_splash", "-threads", str(args.threads), "-exit", str(SCRIPT)],
+            status = subprocess.run(["sta", "-no_splash", "-threads", str(threads), "-exit", str(SCRIPT)],
                                     stdout=handle, stderr=subprocess.STDOUT, env=environment,
                                     timeout=args.timeout).returncode
     except subprocess.TimeoutExpired:
@@ -294,46 +327,70 @@ def main():
     models = cell_models(args, out, netlists)
     binary = build(args, out, models, netlists)
 
-    results = {}
+    # Bench runs, at most one for each thread
+    def figure_run(test):
+        return simulate(args, binary, out, test, [], f"{test}_figures", allow_failure=True)
+
+    def activity_run(job):
+        test, label, stop = job
+        saif = out / f"{test}_{label}.saif"
+        simulate(args, binary, out, test, [f"+saif={saif}", f"+stop_ns={stop}"], f"{test}_{label}")
+        if not saif.is_file():
+            fail(f"no activity file {saif}")
+
+    threads = max(1, args.threads)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
+        texts = dict(zip(WINDOWS, pool.map(figure_run, WINDOWS)))
+
     failures = []
+    windows = {}
     for test, (start_name, end_name) in WINDOWS.items():
-        text = simulate(args, binary, out, test, [], f"{test}_figures", allow_failure=True)
-        if "BENCH PASS" not in text:
+        if "BENCH PASS" not in texts[test]:
             # The figure is still worked out, to be read with this failure.
             failures.append(f"the {test} run does not pass on the netlist, see {out / (test + '_figures.log')}")
-        found = figures(text)
+        found = figures(texts[test])
         if start_name not in found or end_name not in found:
             fail(f"the {test} run printed no FIGURE {start_name} and {end_name}")
         start, end = found[start_name], found[end_name]
         if end <= start:
             fail(f"the {test} window is empty ({start} to {end} ns)")
-        saifs = []
-        for label, stop in (("start", start), ("end", end)):
-            saif = out / f"{test}_{label}.saif"
-            simulate(args, binary, out, test, [f"+saif={saif}", f"+stop_ns={stop}"], f"{test}_{label}")
-            if not saif.is_file():
-                fail(f"no activity file {saif}")
-            saifs.append(saif)
+        windows[test] = (start, end)
+
+    jobs = [(test, label, stop) for test, (start, end) in windows.items()
+            for label, stop in (("start", start), ("end", end))]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
+        list(pool.map(activity_run, jobs))
+
+    # Window activity and power, both windows at once
+    def window_power(test):
+        start, end = windows[test]
+        saifs = [out / f"{test}_{label}.saif" for label in ("start", "end")]
         window = out / f"{test}_window.saif"
-        nets = window_saif(saifs[0], saifs[1], window, int(round((end - start) * 1000)))
-        figures_found, annotated, pins = power(args, out, window, test)
-        results[test] = (start, end, nets, figures_found, annotated, pins)
+        nets, flattened = window_saif(saifs[0], saifs[1], window, int(round((end - start) * 1000)))
         for saif in saifs:
             saif.unlink()
+        found, annotated, pins = power(args, out, window, test, max(1, threads // len(windows)))
+        return test, (start, end, nets, flattened, found, annotated, pins)
 
-    for test, (_, _, _, _, annotated, pins) in results.items():
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(windows)) as pool:
+        results = dict(pool.map(window_power, windows))
+
+    for test, (_, _, _, _, _, annotated, pins) in results.items():
         if pins == 0 or annotated < ACTIVITY_MIN_PCT / 100.0 * pins:
             failures.append(f"the {test} activity reaches {annotated} of {pins} pins, "
                             f"under {ACTIVITY_MIN_PCT:g}%")
-    load = results["workload"][3]["standard"]
-    idle = results["idle"][3]["standard"]
+    load = results["workload"][4]["standard"]
+    idle = results["idle"][4]["standard"]
     if load <= 0:
         fail("full-load standard-cell power is not positive")
     share = 100.0 * idle / load
-    lines = [f"{'run':9s} {'window_ns':>17s} {'nets':>8s} {'pins':>13s} {'cells_mw':>9s} {'macros_mw':>10s} {'total_mw':>9s}"]
-    for test, (start, end, nets, found, annotated, pins) in results.items():
-        lines.append(f"{test:9s} {start:8.1f}-{end:8.1f} {nets:8d} {annotated:6d}/{pins:6d} "
+    lines = [f"{'run':9s} {'window_ns':>17s} {'nets':>8s} {'flattened':>9s} {'pins':>15s} "
+             f"{'cells_mw':>9s} {'macros_mw':>10s} {'total_mw':>9s}"]
+    for test, (start, end, nets, flattened, found, annotated, pins) in results.items():
+        lines.append(f"{test:9s} {start:8.1f}-{end:8.1f} {nets:8d} {flattened:9d} {annotated:7d}/{pins:7d} "
                      f"{found['standard']:9.3f} {found['macro']:10.3f} {found['total']:9.3f}")
+    lines.append("flattened: nets of the flattened top named with their hierarchy, which are no cell pins "
+                 "and are left out")
     lines.append(f"idle standard-cell power is {share:.1f}% of full load (at most {IDLE_MAX_PCT:g}%)")
     lines.append(f"estimate: {args.netlist_kind} netlist, {args.corner} corner, "
                  f"{'with' if args.port_spef else 'without'} parasitics; "
