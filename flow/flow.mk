@@ -278,8 +278,11 @@ $(BACK_BUILD)/6_route.odb: $(BACK_STAMPS)/route.hash
 # Timing ECO on extracted parasitics
 # ------------------------------------------------------------------------------
 
-# PORT_ECO=none passes the routed database to the final stage unchanged.
-PORT_ECO           ?= repair
+# The ECO's route step has not yet finished on the e2db345 database: two
+# attempts stopped with DRT-1231 in their third pass and a third was ended
+# in its fourth pass with 1,804 markers left. The routed database therefore
+# goes to the final stage unchanged unless PORT_ECO=repair.
+PORT_ECO           ?= none
 
 $(BACK_STAMPS)/eco.hash: $(BACK_BUILD)/6_route.odb FORCE
 	@$(STAMP) $@ --files $(BACK_BUILD)/6_route.odb $(BACK_BUILD)/6_route.spef \

@@ -4,7 +4,7 @@
 
 TOP_BUILD           := build/pte_top
 TOP_FLOW            := flow/pte_top
-TOP_THREADS         := 8
+TOP_THREADS         := 4
 TOP_CORNERS         := SS TT FF
 TOP_OPENROAD        := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 TOP_OPENROAD_PYTHON := openroad -python -no_splash -threads $(TOP_THREADS) -exit
@@ -210,19 +210,28 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 # ------------------------------------------------------------------------------
 
 # One round a mode on extracted parasitics. A mode with nothing to fix
-# passes its database on unchanged.
+# passes its database on unchanged. On the routed top of commit 7e5846d the
+# detailed router of the functional round crashed (checkConnectivity break
+# on mac0_tx_data[205]), so the routed database goes to the final stage
+# unchanged unless TOP_ECO=repair.
+TOP_ECO ?= none
+
 $(TOP_BUILD)/eco.hash: $(TOP_BUILD)/routed.odb FORCE
 	@mkdir -p $(TOP_BUILD)/logs
 	@$(TOP_STAMP) $@ --files $(TOP_BUILD)/routed.odb $(TOP_ABSTRACT) \
 	  constraints/pte_top.func.sdc constraints/pte_top.shift.sdc $(TOP_FLOW)/eco.tcl $(TOP_BACK) \
-	  --values "tools=$(TOP_TOOLS)"
+	  --values "eco=$(TOP_ECO)" "tools=$(TOP_TOOLS)"
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	rm -f $@ $(TOP_BUILD)/eco_func.odb
+ifeq ($(TOP_ECO),repair)
 	ECO_MODE=func ECO_IN=$(TOP_BUILD)/routed.odb ECO_OUT=$(TOP_BUILD)/eco_func.odb \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_func.log $(TOP_FLOW)/eco.tcl
 	ECO_MODE=shift ECO_IN=$(TOP_BUILD)/eco_func.odb ECO_OUT=$@ \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_shift.log $(TOP_FLOW)/eco.tcl
+else
+	cp $(TOP_BUILD)/routed.odb $@
+endif
 
 # ------------------------------------------------------------------------------
 # Final database and GDS
@@ -231,6 +240,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 # The DEF is streamed with the platform's layer map from a run-time copy of
 # its KLayout technology, whose LEF paths count from the DEF's folder, and
 # merged with the routed partition's GDS. The SRAM views have no layout.
+# KLayout takes the format from the file name, so the partial file ends in
+# .gds.
 TOP_KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                 $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                 $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -253,10 +264,10 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/finish.hash
 	  --lef-files $(TOP_KIT_LEFS) $(TOP_BUILD)/abstract/pte_port.lef --reference-dir $(TOP_BUILD)
 	GDS_ALLOW_EMPTY='fakeram_256x64|fakeregfile_64x64' klayout -zz -rd design_name=pte_top \
 	  -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$(TOP_KIT_GDS) $(TOP_GDS_COPY)" \
-	  -rd seal_file="" -rd out_file=$@.partial -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -rd seal_file="" -rd out_file=$(TOP_BUILD)/6_final.partial.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
-	mv $@.partial $@
+	mv $(TOP_BUILD)/6_final.partial.gds $@
 	PICTURE_DB=$(TOP_BUILD)/6_final.odb PICTURE_VIEW=route PICTURE_OUT=runs/pte_top_route.png \
 	QT_QPA_PLATFORM=offscreen \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/picture_route.log $(TOP_FLOW)/picture.tcl

@@ -65,6 +65,11 @@ modes  = ["func"]
 reason = "asynchronous resets, asserted at once and released through the reset synchronizers of each domain"
 
 [[crossing]]
+scheme = "static"
+from   = ["u_port*.mac_tx_data", "u_port*.wr_addr", "u_port*.wr_be"]
+reason = "the partition drives its reserved grant-frame bytes, the low address bits and byte enable 0 from tie cells, so its views give these outputs a constant and no clock"
+
+[[crossing]]
 scheme = "other"
 from   = ["rst_n", "hresetn"]
 modes  = ["shift"]
@@ -75,10 +80,15 @@ reason = "in test mode the synchronizers are bypassed and the tester drives both
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_out*"]
+hold   = { scan_en = 0, "u_port*/scan_in*" = 0 }
+ports  = ["scan_out*", "scan_in*"]
 stage  = "layout"
 reason = "the spine's scan flops and its chain segments are stitched after global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "a NONSEQ or SEQ transfer is accepted alike and BUSY counts as IDLE, so the transfer type reduces to its upper bit"
 
 [[allow]]
 what   = "latch"
@@ -89,9 +99,11 @@ reason = "lockup latches between the spine's clock domains and after each partit
 # Power
 # ------------------------------------------------------------------------------
 
-# Bumps on a 40 um grid, VDD and VSS in a checkerboard, each feeding its
-# net's M9 straps under its 16 um pad at points 4 um apart. The points are
-# written by flow/pte_top/bumps.py from the top's grid.
+# Bumps on a grid of 43.2 um (two M9 strap pitches) by 40 um, with the
+# columns on the M9 strap pairs, VDD and VSS in a checkerboard, each feeding
+# its net's M9 straps under its 16 um pad at points 4 um apart. The points
+# are written by flow/pte_top/bumps.py from the top's grid with the
+# arguments 43.2 40 16.
 [power]
 sources.VDD = [
   ["M9", 30.2, 29.385], ["M9", 30.2, 33.385], ["M9", 30.2, 37.385], ["M9", 30.2, 41.385],
@@ -112,8 +124,18 @@ sources.VDD = [
   ["M9", 203.0, 109.385], ["M9", 203.0, 113.385], ["M9", 203.0, 117.385], ["M9", 203.0, 121.385],
   ["M9", 203.0, 189.385], ["M9", 203.0, 193.385], ["M9", 203.0, 197.385], ["M9", 203.0, 201.385],
   ["M9", 203.0, 269.385], ["M9", 203.0, 273.385], ["M9", 203.0, 277.385], ["M9", 203.0, 281.385],
+  ["M9", 246.2, 69.385], ["M9", 246.2, 73.385], ["M9", 246.2, 77.385], ["M9", 246.2, 81.385],
+  ["M9", 246.2, 149.385], ["M9", 246.2, 153.385], ["M9", 246.2, 157.385], ["M9", 246.2, 161.385],
+  ["M9", 246.2, 229.385], ["M9", 246.2, 233.385], ["M9", 246.2, 237.385], ["M9", 246.2, 241.385],
+  ["M9", 289.4, 29.385], ["M9", 289.4, 33.385], ["M9", 289.4, 37.385], ["M9", 289.4, 41.385],
+  ["M9", 289.4, 109.385], ["M9", 289.4, 113.385], ["M9", 289.4, 117.385], ["M9", 289.4, 121.385],
+  ["M9", 289.4, 189.385], ["M9", 289.4, 193.385], ["M9", 289.4, 197.385], ["M9", 289.4, 201.385],
+  ["M9", 289.4, 269.385], ["M9", 289.4, 273.385], ["M9", 289.4, 277.385], ["M9", 289.4, 281.385],
 ]
 sources.VSS = [
+  ["M9", 27.0, 69.385], ["M9", 27.0, 73.385], ["M9", 27.0, 77.385], ["M9", 27.0, 81.385],
+  ["M9", 27.0, 149.385], ["M9", 27.0, 153.385], ["M9", 27.0, 157.385], ["M9", 27.0, 161.385],
+  ["M9", 27.0, 229.385], ["M9", 27.0, 233.385], ["M9", 27.0, 237.385], ["M9", 27.0, 241.385],
   ["M9", 70.2, 29.385], ["M9", 70.2, 33.385], ["M9", 70.2, 37.385], ["M9", 70.2, 41.385],
   ["M9", 70.2, 109.385], ["M9", 70.2, 113.385], ["M9", 70.2, 117.385], ["M9", 70.2, 121.385],
   ["M9", 70.2, 189.385], ["M9", 70.2, 193.385], ["M9", 70.2, 197.385], ["M9", 70.2, 201.385],
@@ -132,6 +154,9 @@ sources.VSS = [
   ["M9", 243.0, 109.385], ["M9", 243.0, 113.385], ["M9", 243.0, 117.385], ["M9", 243.0, 121.385],
   ["M9", 243.0, 189.385], ["M9", 243.0, 193.385], ["M9", 243.0, 197.385], ["M9", 243.0, 201.385],
   ["M9", 243.0, 269.385], ["M9", 243.0, 273.385], ["M9", 243.0, 277.385], ["M9", 243.0, 281.385],
+  ["M9", 286.2, 69.385], ["M9", 286.2, 73.385], ["M9", 286.2, 77.385], ["M9", 286.2, 81.385],
+  ["M9", 286.2, 149.385], ["M9", 286.2, 153.385], ["M9", 286.2, 157.385], ["M9", 286.2, 161.385],
+  ["M9", 286.2, 229.385], ["M9", 286.2, 233.385], ["M9", 286.2, 237.385], ["M9", 286.2, 241.385],
 ]
 
 # ------------------------------------------------------------------------------

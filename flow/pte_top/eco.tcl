@@ -121,7 +121,7 @@ foreach inst [$block getInsts] {
   }
   incr changed
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
 detailed_route \

@@ -9,7 +9,7 @@ set view $::env(PICTURE_VIEW)
 
 set block [ord::get_db_block]
 set width_um [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-set resolution [expr {$width_um / 1200.0}]
+set resolution [expr {$width_um / 560.0}]
 
 gui::clear_highlights -1
 gui::clear_selections
