@@ -38,6 +38,8 @@ P7   pte_port  draft before    sign-off      -39.0     -3,128.0     3.6      0  
                 e76376c
 P8   pte_port  e2db345         sign-off      -12.3     -64.8        3.5      0         0      10,825      P-G
 T3   pte_top   19f0fb0         global route  +10.0     0            -1.4     0         n/a    not kept    T-F
+P9   pte_port  e2db345         ECO repair    -3.3      -6.5         +10.0    n/a       n/a    not kept    P-H
+T4   pte_top   e2db345         sign-off      +238.2    0            -6.7     0         0      not kept    T-G
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -63,4 +65,6 @@ T-E     ``pte_top_route_far_bus_repeaters.rst``
 P-F     ``pte_port_route_2af0037.rst``
 P-G     ``pte_port_route_e2db345.rst``
 T-F     ``pte_top_route_m7_capacity.rst``
+P-H     ``pte_port_eco_7e5846d.rst``
+T-G     ``pte_top_route_7e5846d.rst``
 ======  =========================================
