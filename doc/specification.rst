@@ -809,14 +809,17 @@ Figure                                                 Source                   
 ``pte_port`` cells at synthesis now                    commit e2db345                    57,522
 ``SENDERS`` decision                                   both syntheses                    64, the only size with kit macros
 ``pte_port`` outline (estimate 114.048 x 110.700 um)   floorplan, run P8                 134.784 x 134.460 um
-Die size (estimate 271 x 260 um)                       top floorplan, run T1             312.768 x 305.370 um
-Channel between stacked partitions                     top floorplan, run T1             10.128 um
+Die size (estimate 271 x 260 um)                       top floorplan, run T4             312.768 x 310.770 um
+Channel between stacked partitions                     top floorplan, run T4             10.116 um
 Data, occupancy and grant latency (design 6, 3, 8)     bench latency run                 6, 3 and 8 cycles
 Landed throughput (at least 425 Gb/s)                  bench workload run                427.0 Gb/s
 Grant rate (one grant per cycle)                       bench grants run                  100%
 SLVT share (at most 35%)                               partition placement, run P8       4.1% of cells
 Partition static IR drop (share of 1% per rail)        partition sign-off, run P8        0.47% VDD, 0.51% VSS (estimate)
 Partition clock insertion and skew at SS and FF        partition final stage, run P8     294.4 / 176.7 ps, 58.3 / 40.0 ps
+Top clock insertion and skew at SS and FF              top final stage, run T4           414.5 / 245.5 ps, 158.4 / 59.6 ps
+Top static IR drop (share of 2% per rail)              top sign-off, run T4              4.80% VDD, 4.64% VSS (estimate)
+Idle standard-cell power (at most 15% of full load)    idle-power check, placed top      41.7% (estimate)
 Protocol models                                        ``make model``                    pass, 2.48 and 3.13 million states
 =====================================================  ================================  ==================================
 
