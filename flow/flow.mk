@@ -7,6 +7,7 @@
 # so a touched but unchanged file reruns nothing.
 
 FLOW_HOME          ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_THREADS       := 4
 
 PORT_BUILD         := build/pte_port
