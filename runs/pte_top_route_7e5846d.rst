@@ -110,7 +110,8 @@ others       pass    lock, size, design, placement, grid, macros, parasitics,
                      corners, bench, routing, coverage, power, exceptions,
                      constrained, sdc
 drc          n/r     20 of 205 windows done when the run was ended
-lvs          n/r     running when this record was written
+lvs          n/r     run alone, the command's process reached 40.7 GB and was
+                     ended by the kernel
 ===========  ======  ==============================================================
 
 The first IR run found the drop at the east partitions. The bumps had
