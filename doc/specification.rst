@@ -819,7 +819,7 @@ Partition static IR drop (share of 1% per rail)        partition sign-off, run P
 Partition clock insertion and skew at SS and FF        partition final stage, run P8     294.4 / 176.7 ps, 58.3 / 40.0 ps
 Top clock insertion and skew at SS and FF              top final stage, run T4           414.5 / 245.5 ps, 158.4 / 59.6 ps
 Top static IR drop (share of 2% per rail)              top sign-off, run T4              4.80% VDD, 4.64% VSS (estimate)
-Idle standard-cell power (at most 15% of full load)    idle-power check, placed top      41.7% (estimate)
+Idle standard-cell power (at most 15% of full load)    idle-power check, run T4          43.2% (estimate)
 Protocol models                                        ``make model``                    pass, 2.48 and 3.13 million states
 =====================================================  ================================  ==================================
 

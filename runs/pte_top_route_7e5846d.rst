@@ -142,10 +142,11 @@ The summed IR (``checks/floor_targets.py`` on the P8 run and the IR run
 above) is 5.26% VDD and 5.15% VSS against 3%. The same check gives 3.8%
 SLVT cells in the partition and 2.8% at the top.
 
-The idle-power check ran on the final partition netlist and the placed
-top netlist, with their TT parasitics. Idle standard-cell power is
-44.95 mW against 107.7 mW at full load, 41.7% against 15%. Clock power
-(20.7 mW) and flip-flop internal power (20.5 mW) make up most of it.
+The idle-power check ran on the final netlists of both levels, with their
+TT parasitics from the sign-off runs. Idle standard-cell power is
+43.45 mW against 100.5 mW at full load, 43.2% against 15%. A trial on the
+placed top netlist gave 41.7%, with clock power (20.7 mW) and flip-flop
+internal power (20.5 mW) making up most of the idle figure.
 
 6. Not checked
 ==============
