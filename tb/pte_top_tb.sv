@@ -1387,6 +1387,57 @@ module pte_top_tb;
     check_counters(p);
   endtask
 
+  // A drop and add at every point of a message in progress, with the next
+  // announcement of the same sender swept across the command's cycle. The
+  // announcement met in that cycle, or in the cycle after, while the old
+  // queue still holds the message and while a pick of the old context is in
+  // flight, must be loaded and granted as the new context's only message.
+  task automatic contexts_reinit_sweep(int p, int s);
+    longint start;
+    longint took;
+    longint announce_cycle;
+    settings[p].respond         = 1'b1;
+    settings[p].round_trip_low  = 30;
+    settings[p].round_trip_high = 30;
+    port_write(p, TOKEN_SIZE, 32'd8);
+    add_senders(p, 64'd1 << s);
+    stage_masks(p, 64'd1 << s, 64'd1 << s, '0);
+
+    // Length of a command write in core cycles
+    start = cycle;
+    reg_write(port_address(p, SCRATCH_WORD), 32'd0);
+    took = cycle - start;
+
+    for (int j = 0; j < int'(took) + 14; j++) begin
+      void'(announce_at(p, s, random_base(), 2048, -1));
+      wait_grants(p, s, 64, 400);
+      announce_cycle = cycle + took + 20;
+      void'(announce_at(p, s, random_base(), 24, announce_cycle));
+      wait_until_cycle(announce_cycle - took + j - 4);
+
+      // Grant frames wait in the FIFO until the scoreboard knows the new
+      // epoch. The wait starts in the middle of the write, a few cycles
+      // before the command applies, so that picks of the old context are
+      // still made in the command's cycle.
+      models[p].command_begin(64'd1 << s, 64'd1 << s, '0);
+      fork
+        begin
+          wait_cycles(int'(took) / 2);
+          settings[p].tx_ready_mode = 2;
+        end
+      join_none
+      reg_write(port_address(p, COMMAND), 32'd1);
+      models[p].command_end(64'd1 << s, 64'd1 << s, '0);
+      settings[p].tx_ready_mode = 0;
+      wait_quiet(3000);
+      models[p].settle_tentative(s);
+      check_sender(p, s);
+    end
+    command(p, 64'd1 << s, '0, '0);
+    port_write(p, TOKEN_SIZE, 32'd64);
+    check_counters(p);
+  endtask
+
   // A drop and add of every sender of one port while announcements arrive
   // in every cycle, one sender after another: the one met in the command's
   // cycle, and every later one, is queued in the new context (section 6.7)
@@ -1783,7 +1834,7 @@ module pte_top_tb;
   endtask
 
   task automatic test_contexts();
-    watchdog_cycles   = 100000;
+    watchdog_cycles   = 160000;
     u_memory.capacity = 12288;
     start_up();
     for (int p = 0; p < PORTS; p++) port_write(p, EPOCH_BASE, 32'h0000_00FC);
@@ -1796,6 +1847,8 @@ module pte_top_tb;
     contexts_stale(2);
     contexts_drop_add(1);
     contexts_command_sweep(2);
+    contexts_reinit_sweep(0, 7);
+    contexts_reinit_sweep(3, 55);
     contexts_reinit_stream(1);
     contexts_halt_sweep(3);
     contexts_epoch_base_active(3);
