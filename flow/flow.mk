@@ -279,38 +279,28 @@ $(BACK_BUILD)/6_route.odb: $(BACK_STAMPS)/route.hash
 # Timing ECO on extracted parasitics
 # ------------------------------------------------------------------------------
 
-# The ECO's route step has not yet finished on the e2db345 database: two
-# attempts stopped with DRT-1231 in their third pass and a third was ended
-# in its fourth pass with 1,804 markers left. The routed database therefore
-# goes to the final stage unchanged unless PORT_ECO=repair.
-PORT_ECO           ?= none
+# The ECO repairs the routed partition on its extracted parasitics, with
+# the write outputs budgeted at 50 fF, and then routes the repaired
+# placement again from a fresh global route. PORT_ECO=none passes the
+# routed database on unchanged.
+PORT_ECO           ?= repair
 
 $(BACK_STAMPS)/eco.hash: $(BACK_BUILD)/6_route.odb FORCE
 	@$(STAMP) $@ --files $(BACK_BUILD)/6_route.odb $(BACK_BUILD)/6_route.spef \
 	    $(PORT_FUNC_SDC) $(BACK_TCL_COMMON) flow/pte_port/eco.tcl flow/pte_port/eco_route.tcl \
-	    --values "eco=$(PORT_ECO)" "threads=$(BACK_THREADS)" "tools=$(TOOL_VERSIONS)"
-
-# The route step runs up to four times. After a DRT-1231 stop, the pins
-# named in its log are cleared for the next attempt.
-ECO_ATTEMPTS       := 1 2 3 4
+	    --values "eco=$(PORT_ECO)" "floor=$(ROUTE_SETUP_FLOOR_PS)" "threads=$(BACK_THREADS)" \
+	    "tools=$(TOOL_VERSIONS)"
 
 $(BACK_BUILD)/6_eco.odb: $(BACK_STAMPS)/eco.hash
 	@mkdir -p $(BACK_LOGS) $(BACK_REPORTS)
-	rm -f $@ $(BACK_BUILD)/6_eco_placed.odb $(BACK_BUILD)/6_eco_clear.txt
+	rm -f $@ $(BACK_BUILD)/6_eco_placed.odb
 ifeq ($(PORT_ECO),repair)
 	$(BACK_ENV) STAGE_IN=$(BACK_BUILD)/6_route.odb STAGE_OUT=$(BACK_BUILD)/6_eco_placed.odb \
 	    STAGE_SPEF_IN=$(BACK_BUILD)/6_route.spef \
 	    $(BACK_OPENROAD) -log $(BACK_LOGS)/6_eco.log flow/pte_port/eco.tcl
-	touch $(BACK_BUILD)/6_eco_clear.txt
-	for attempt in $(ECO_ATTEMPTS); do \
-	    log=$(BACK_LOGS)/6_eco_route_$$attempt.log; \
-	    $(BACK_ENV) STAGE_IN=$(BACK_BUILD)/6_eco_placed.odb STAGE_OUT=$@.$(PORT_RUN) \
-	        STAGE_SPEF_OUT=$(BACK_BUILD)/6_eco.spef STAGE_CLEAR=$(BACK_BUILD)/6_eco_clear.txt \
-	        $(BACK_OPENROAD) -log $$log flow/pte_port/eco_route.tcl && break; \
-	    grep -q 'DRT-1231' $$log || exit 1; \
-	    sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log \
-	        >> $(BACK_BUILD)/6_eco_clear.txt; \
-	done
+	$(BACK_ENV) STAGE_IN=$(BACK_BUILD)/6_eco_placed.odb STAGE_OUT=$@.$(PORT_RUN) \
+	    STAGE_SPEF_OUT=$(BACK_BUILD)/6_eco.spef ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) \
+	    $(BACK_OPENROAD) -log $(BACK_LOGS)/6_eco_route.log flow/pte_port/eco_route.tcl
 	mv $@.$(PORT_RUN) $@
 else
 	cp $(BACK_BUILD)/6_route.odb $@
