@@ -8,15 +8,15 @@ pte_port,bench_landed_gbps,427
 pte_port,bench_load_end_ns,4260.7
 pte_port,bench_load_start_ns,1320.7
 pte_port,bench_occupancy_latency_cycles,3
-pte_port,cell_area_um2,8886.04
+pte_port,cell_area_um2,8902.74
 pte_port,core_area_um2,17747
 pte_port,die_area_um2,18123.1
 pte_port,excepted_endpoints,0
 pte_port,exceptions,4
-pte_port,hold_slack_ns,0.003452
+pte_port,hold_slack_ns,-0.001288
 pte_port,period_ns,1.176
-pte_port,power_mw,43.8259
-pte_port,setup_slack_ns,-0.012298
+pte_port,power_mw,45.0888
+pte_port,setup_slack_ns,-0.012093
 pte_port,synth_cells,57518
 pte_port,timed_endpoints,39860
-pte_port,wire_length_um,488183
+pte_port,wire_length_um,490966
