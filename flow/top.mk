@@ -209,12 +209,11 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 # Timing ECO
 # ------------------------------------------------------------------------------
 
-# One round a mode on extracted parasitics. A mode with nothing to fix
-# passes its database on unchanged. On the routed top of commit 7e5846d the
-# detailed router of the functional round crashed (checkConnectivity break
-# on mac0_tx_data[205]), so the routed database goes to the final stage
-# unchanged unless TOP_ECO=repair.
-TOP_ECO ?= none
+# Rounds on extracted parasitics, two in the functional mode and one in the
+# shift mode, each of which routes the top again in full. A round with
+# nothing to fix passes its database on unchanged. TOP_ECO=none passes the
+# routed database on.
+TOP_ECO ?= repair
 
 $(TOP_BUILD)/eco.hash: $(TOP_BUILD)/routed.odb FORCE
 	@mkdir -p $(TOP_BUILD)/logs
@@ -223,11 +222,13 @@ $(TOP_BUILD)/eco.hash: $(TOP_BUILD)/routed.odb FORCE
 	  --values "eco=$(TOP_ECO)" "tools=$(TOP_TOOLS)"
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
-	rm -f $@ $(TOP_BUILD)/eco_func.odb
+	rm -f $@ $(TOP_BUILD)/eco_func.odb $(TOP_BUILD)/eco_func2.odb
 ifeq ($(TOP_ECO),repair)
 	ECO_MODE=func ECO_IN=$(TOP_BUILD)/routed.odb ECO_OUT=$(TOP_BUILD)/eco_func.odb \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_func.log $(TOP_FLOW)/eco.tcl
-	ECO_MODE=shift ECO_IN=$(TOP_BUILD)/eco_func.odb ECO_OUT=$@ \
+	ECO_MODE=func ECO_IN=$(TOP_BUILD)/eco_func.odb ECO_OUT=$(TOP_BUILD)/eco_func2.odb \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_func2.log $(TOP_FLOW)/eco.tcl
+	ECO_MODE=shift ECO_IN=$(TOP_BUILD)/eco_func2.odb ECO_OUT=$@ \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_shift.log $(TOP_FLOW)/eco.tcl
 else
 	cp $(TOP_BUILD)/routed.odb $@

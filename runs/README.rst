@@ -42,6 +42,12 @@ P9   pte_port  e2db345         ECO repair    -3.3      -6.5         +10.0    n/a
 T4   pte_top   e2db345         sign-off      +238.2    0            -6.7     0         0      not kept    T-G
 P10  pte_port  e2db345         global route  -22.6     -422.6       +2.0     0         n/a    not kept    P-I
 T5   pte_top   e2db345         sign-off      -9.6      -94.9        -9.6     0         0      not kept    T-H
+P12  pte_port  e2db345         sign-off      -12.1     -117.7       -1.3     289       0      10,842      P-J
+P13  pte_port  e2db345         ECO route     -19.6     -268.2       +9.8     n/a       0      not kept    P-J
+P14  pte_port  e2db345         ECO global    stopped   n/a          n/a      289       n/a    not kept    P-J
+                               route
+T6   pte_top   e2db345         sign-off in   -3.7      -3.7         -43.8    n/a       n/a    not kept    T-I
+                               parts
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -71,4 +77,6 @@ P-H     ``pte_port_eco_7e5846d.rst``
 T-G     ``pte_top_route_7e5846d.rst``
 P-I     ``pte_port_route_50ff.rst``
 T-H     ``pte_top_route_straight_buses.rst``
+P-J     ``pte_port_eco_reroute.rst``
+T-I     ``pte_top_eco_full_route.rst``
 ======  =========================================

@@ -6,6 +6,7 @@ source flow/pte_top/settings.tcl
 source $flow_dir/back_settings.tcl
 source $flow_dir/libraries.tcl
 source $flow_dir/clock_report.tcl
+source $flow_dir/geometry.tcl
 
 set_thread_count $thread_count
 read_db $build_dir/eco.odb
@@ -23,19 +24,7 @@ file mkdir $report_dir
 # Hand-off files
 # ------------------------------------------------------------------------------
 
-# insert_buffer gives a buffer and its net one name when both are asked
-# for with the same stem and number, and Verilog cannot hold a cell and a
-# wire of one name. Such a net takes a suffix of its own.
-set cell_names {}
-foreach inst [$block getInsts] { dict set cell_names [$inst getName] 1 }
-set renamed 0
-foreach net [$block getNets] {
-  if {[dict exists $cell_names [$net getName]]} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "finish: $renamed nets renamed apart from their cells"
+puts "finish: [rename_clashing_nets] nets renamed apart from their cells"
 
 # The database and the DEF are written before extraction, which drops the
 # router's patches.

@@ -242,3 +242,21 @@ proc remove_rows_in {x0 y0 x1 y1} {
     }
   }
 }
+
+# insert_buffer gives a buffer and its net one name when both are asked
+# for with the same stem and number. Verilog cannot hold a cell and a wire
+# of one name, and a SPEF written with both reads back with the cell's
+# pins unannotated, so such a net takes a suffix of its own.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set cell_names {}
+  foreach inst [$block getInsts] { dict set cell_names [$inst getName] 1 }
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[dict exists $cell_names [$net getName]]} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  return $renamed
+}

@@ -96,41 +96,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 repair_hold $hold_margin_ps
 
-# Far station inputs left short of hold
-# Hold repair leaves some far station inputs short of hold at SS, since it
-# backs out a cell whenever the whole design's setup moves. Each input left
-# over gets a hold cell of its own, which then moves beside its register.
-set far_pins {}
-foreach {name column level orient} $partition_places {
-  if {$level eq "far"} { lappend far_pins $name/wr_* }
-}
-unset_dont_use $hold_cells
-foreach net [far_write_nets] { $net setDoNotTouch 0 }
-set far_loads 0
-foreach net [get_nets -of_objects [get_pins $far_pins -filter "direction==output"]] {
-  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
-    if {[get_property $load slack_min] >= $hold_margin_ps} continue
-    insert_buffer -buffer_cell [lindex $hold_cells 1] -load_pins $load -buffer_name far_hold -net_name far_hold_net
-    incr far_loads
-  }
-}
-set_dont_use $hold_cells
-set moved 0
-foreach net [far_write_nets] {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match {[BH][UB]*} [[$inst getMaster] getName]]} continue
-    foreach load [[[$inst getFirstOutput] getNet] getITerms] {
-      if {[$load getInst] eq $inst} continue
-      lassign [[$load getInst] getLocation] x y
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr moved
-      break
-    }
-  }
-}
-foreach net [far_write_nets] { $net setDoNotTouch 1 }
+lassign [add_far_input_hold_cells $hold_margin_ps] far_loads moved
 puts "global_route: $far_loads far station inputs given a hold cell, $moved cells beside their loads"
 legalize global_route
 tee -variable incremental_log [list global_route -end_incremental -verbose \

@@ -107,3 +107,49 @@ proc repair_hold {margin} {
   }
   puts "repair_hold: $moved hold cells on far write nets moved beside their loads"
 }
+
+# Hold repair leaves some far station inputs short of hold at SS, since it
+# backs out a cell whenever the whole design's setup moves. Each input left
+# over gets a hold cell of its own, which then moves beside its register.
+# A second pass serves inputs that one cell leaves short.
+proc add_far_input_hold_cells {margin} {
+  global partition_places hold_cells
+  set far_pins {}
+  foreach {name column level orient} $partition_places {
+    if {$level eq "far"} { lappend far_pins $name/wr_* }
+  }
+  unset_dont_use $hold_cells
+  set added 0
+  set moved 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach net [far_write_nets] { $net setDoNotTouch 0 }
+    set pass_added 0
+    foreach net [get_nets -of_objects [get_pins $far_pins -filter "direction==output"]] {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        if {[get_property $load slack_min] >= $margin} continue
+        insert_buffer -buffer_cell [lindex $hold_cells 1] -load_pins $load \
+          -buffer_name far_hold -net_name far_hold_net
+        incr pass_added
+      }
+    }
+    foreach net [far_write_nets] {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match {[BH][UB]*} [[$inst getMaster] getName]]} continue
+        foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+          if {[$load getInst] eq $inst} continue
+          lassign [[$load getInst] getLocation] x y
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+          incr moved
+          break
+        }
+      }
+      $net setDoNotTouch 1
+    }
+    incr added $pass_added
+    if {$pass_added == 0} break
+  }
+  set_dont_use $hold_cells
+  return [list $added $moved]
+}
