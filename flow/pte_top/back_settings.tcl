@@ -41,6 +41,12 @@ set repair_corners      {SS FF}
 set setup_margin_ps     10
 set hold_margin_ps      10
 
+# Each far write input short of this margin gets a hold cell of its own. The
+# detailed route moved the far write bits' hold by up to 20 ps from the
+# global route's estimate (run T6), and those paths keep over 120 ps of
+# setup, so the margin is wider than the general one.
+set far_hold_margin_ps  30
+
 # Every scan flop's scan-data pin keeps its hold check in functional mode,
 # so each link of the chains needs its hold met at both corners. The hold
 # buffers may take up to this share of the instances, and the kit's hold

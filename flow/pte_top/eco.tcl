@@ -171,7 +171,7 @@ remove_fillers
 global_route -start_incremental
 if {$fix_hold} {
   repair_hold $hold_margin_ps
-  lassign [add_far_input_hold_cells $hold_margin_ps] far_loads moved
+  lassign [add_far_input_hold_cells $far_hold_margin_ps] far_loads moved
   puts $handle [format "%-24s %10d" "far inputs given a cell" $far_loads]
 }
 

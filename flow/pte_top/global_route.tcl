@@ -96,7 +96,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 repair_hold $hold_margin_ps
 
-lassign [add_far_input_hold_cells $hold_margin_ps] far_loads moved
+lassign [add_far_input_hold_cells $far_hold_margin_ps] far_loads moved
 puts "global_route: $far_loads far station inputs given a hold cell, $moved cells beside their loads"
 legalize global_route
 tee -variable incremental_log [list global_route -end_incremental -verbose \
