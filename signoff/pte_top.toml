@@ -9,6 +9,7 @@ design  = "designs/pte_top.json"
 partition_views  = "build/pte_port/views"
 partition_layout = "build/pte_port/6_final.gds"
 partition_run    = "build/pte_port_be/signoff_full/report.json"
+top_build        = "build/pte_top"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -213,6 +214,6 @@ sources.VSS = [
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/pte_top/1_synth.v"
-odb   = "build/pte_top/6_final.odb"
-gds   = "build/pte_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb   = "$top_build/6_final.odb"
+gds   = "$top_build/6_final.gds"
