@@ -35,11 +35,26 @@ STAMP              := python3 flow/scripts/stamp.py
 PORT_RUN           := $(shell date +%s%N)
 
 PORT_ENV            = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow FLOW_THREADS=$(FLOW_THREADS) \
-                      PORT_BUILD=$(PORT_BUILD) FUNC_SDC=$(PORT_FUNC_SDC) \
+                      PORT_BUILD=$(PORT_BUILD) FUNC_SDC=$(PORT_PLACE_SDC) \
                       PORT_UTILIZATION=$(PORT_UTILIZATION) PORT_PLACE_DENSITY=$(PORT_PLACE_DENSITY) \
                       QT_QPA_PLATFORM=offscreen
 
 PORT_TCL_COMMON    := flow/pte_port/views.tcl flow/pte_port/settings.tcl
+
+# Placement, the clock tree and routing see the write outputs at 20 fF, and
+# the ECO sizes their drivers for the 50 fF of the constraints. Placed at
+# 50 fF from the start, the partition ended 20 ps worse at global route and
+# its detailed route stalled at about 3,000 markers (run P10 and a rerun),
+# while the 20 fF placement routed clean and took the ECO (runs P8, P12).
+PORT_PLACE_SDC     := $(PORT_BUILD)/pte_port.place.sdc
+PORT_PLACE_LOAD    := set_load 20 $$noc_outputs
+
+$(PORT_PLACE_SDC): $(PORT_FUNC_SDC)
+	@mkdir -p $(PORT_BUILD)
+	grep -q '^set_load 50 $$noc_outputs$$' $<
+	sed 's/^set_load 50 $$noc_outputs$$/$(PORT_PLACE_LOAD)/' $< > $@.$(PORT_RUN)
+	grep -q '^$(PORT_PLACE_LOAD)$$' $@.$(PORT_RUN)
+	mv $@.$(PORT_RUN) $@
 
 .PHONY: pte_port-synth pte_port-floorplan pte_port-scan pte_port-global-place \
         pte_port-place pte_port-ci pte_port-early pte_port-clean FORCE
@@ -131,8 +146,8 @@ $(PORT_BUILD)/3_scan.odb: $(PORT_STAMPS)/scan.hash
 # Global placement, chains by location, and the CI checks
 # ------------------------------------------------------------------------------
 
-$(PORT_STAMPS)/global_place.hash: $(PORT_BUILD)/3_scan.odb FORCE
-	@$(STAMP) $@ --files $(PORT_BUILD)/3_scan.odb $(PORT_FUNC_SDC) $(PORT_SHIFT_SDC) \
+$(PORT_STAMPS)/global_place.hash: $(PORT_BUILD)/3_scan.odb $(PORT_PLACE_SDC) FORCE
+	@$(STAMP) $@ --files $(PORT_BUILD)/3_scan.odb $(PORT_PLACE_SDC) $(PORT_FUNC_SDC) $(PORT_SHIFT_SDC) \
 	    $(PORT_TCL_COMMON) flow/pte_port/global_place.tcl flow/scripts/scan_stitch.py \
 	    flow/pte_port/checks.tcl flow/scripts/check_floorplan.py \
 	    --values "density=$(PORT_PLACE_DENSITY)" "tools=$(TOOL_VERSIONS)"
@@ -167,8 +182,8 @@ pte_port-ci: $(PORT_BUILD)/4_2_stitched.odb
 # Repair, legalization and the placed report
 # ------------------------------------------------------------------------------
 
-$(PORT_STAMPS)/place.hash: $(PORT_BUILD)/4_2_stitched.odb FORCE
-	@$(STAMP) $@ --files $(PORT_BUILD)/4_2_stitched.odb $(PORT_FUNC_SDC) $(PORT_SHIFT_SDC) \
+$(PORT_STAMPS)/place.hash: $(PORT_BUILD)/4_2_stitched.odb $(PORT_PLACE_SDC) FORCE
+	@$(STAMP) $@ --files $(PORT_BUILD)/4_2_stitched.odb $(PORT_PLACE_SDC) $(PORT_FUNC_SDC) $(PORT_SHIFT_SDC) \
 	    $(PORT_TCL_COMMON) flow/pte_port/place.tcl flow/pte_port/checks.tcl \
 	    flow/scripts/check_floorplan.py --values "tools=$(TOOL_VERSIONS)"
 
@@ -243,14 +258,14 @@ pte_port-back:     pte_port-finish pte_port-views
 # Clock tree and repair at SS and FF
 # ------------------------------------------------------------------------------
 
-$(BACK_STAMPS)/cts.hash: $(BACK_PLACED) FORCE
-	@$(STAMP) $@ --files $(BACK_PLACED) $(PORT_FUNC_SDC) $(BACK_TCL_COMMON) \
+$(BACK_STAMPS)/cts.hash: $(BACK_PLACED) $(PORT_PLACE_SDC) FORCE
+	@$(STAMP) $@ --files $(BACK_PLACED) $(PORT_PLACE_SDC) $(BACK_TCL_COMMON) \
 	    flow/pte_port/cts.tcl --values "threads=$(BACK_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 $(BACK_BUILD)/5_cts.odb: $(BACK_STAMPS)/cts.hash
 	@mkdir -p $(BACK_LOGS) $(BACK_REPORTS)
 	rm -f $@
-	$(BACK_ENV) STAGE_IN=$(BACK_PLACED) STAGE_OUT=$@.$(PORT_RUN) \
+	$(BACK_ENV) FUNC_SDC=$(PORT_PLACE_SDC) STAGE_IN=$(BACK_PLACED) STAGE_OUT=$@.$(PORT_RUN) \
 	    $(BACK_OPENROAD) -log $(BACK_LOGS)/5_cts.log flow/pte_port/cts.tcl
 	mv $@.$(PORT_RUN) $@
 
@@ -258,8 +273,8 @@ $(BACK_BUILD)/5_cts.odb: $(BACK_STAMPS)/cts.hash
 # Global route, antennas, detailed route and fill
 # ------------------------------------------------------------------------------
 
-$(BACK_STAMPS)/route.hash: $(BACK_BUILD)/5_cts.odb FORCE
-	@$(STAMP) $@ --files $(BACK_BUILD)/5_cts.odb $(PORT_FUNC_SDC) $(BACK_TCL_COMMON) \
+$(BACK_STAMPS)/route.hash: $(BACK_BUILD)/5_cts.odb $(PORT_PLACE_SDC) FORCE
+	@$(STAMP) $@ --files $(BACK_BUILD)/5_cts.odb $(PORT_PLACE_SDC) $(BACK_TCL_COMMON) \
 	    flow/pte_port/route.tcl \
 	    --values "adjustment=$(ROUTE_ADJUSTMENT)" "floor=$(ROUTE_SETUP_FLOOR_PS)" \
 	    "threads=$(BACK_THREADS)" "tools=$(TOOL_VERSIONS)"
@@ -269,7 +284,7 @@ $(BACK_STAMPS)/route.hash: $(BACK_BUILD)/5_cts.odb FORCE
 $(BACK_BUILD)/6_route.odb: $(BACK_STAMPS)/route.hash
 	@mkdir -p $(BACK_LOGS) $(BACK_REPORTS)
 	rm -f $@ $(BACK_BUILD)/6_route.spef
-	$(BACK_ENV) STAGE_IN=$(BACK_BUILD)/5_cts.odb STAGE_OUT=$@.$(PORT_RUN) \
+	$(BACK_ENV) FUNC_SDC=$(PORT_PLACE_SDC) STAGE_IN=$(BACK_BUILD)/5_cts.odb STAGE_OUT=$@.$(PORT_RUN) \
 	    STAGE_SPEF_OUT=$(BACK_BUILD)/6_route.spef \
 	    ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) \
 	    $(BACK_OPENROAD) -log $(BACK_LOGS)/6_route.log flow/pte_port/route.tcl
