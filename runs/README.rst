@@ -48,6 +48,8 @@ P14  pte_port  e2db345         ECO global    stopped   n/a          n/a      289
                                route
 T6   pte_top   e2db345         sign-off in   -3.7      -3.7         -43.8    n/a       n/a    not kept    T-I
                                parts
+T7   pte_top   e2db345         place, mesh   n/a       n/a          n/a      n/a       n/a    not kept    T-J
+                               trial
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -79,4 +81,5 @@ P-I     ``pte_port_route_50ff.rst``
 T-H     ``pte_top_route_straight_buses.rst``
 P-J     ``pte_port_eco_reroute.rst``
 T-I     ``pte_top_eco_full_route.rst``
+T-J     ``pte_top_place_mesh.rst``
 ======  =========================================
