@@ -50,6 +50,7 @@ T6   pte_top   e2db345         sign-off in   -3.7      -3.7         -43.8    n/a
                                parts
 T7   pte_top   e2db345         place, mesh   n/a       n/a          n/a      n/a       n/a    not kept    T-J
                                trial
+P15  pte_port  e2db345         route         -12.3     -64.8        +3.5     0         0      10,825      P-K
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -82,4 +83,5 @@ T-H     ``pte_top_route_straight_buses.rst``
 P-J     ``pte_port_eco_reroute.rst``
 T-I     ``pte_top_eco_full_route.rst``
 T-J     ``pte_top_place_mesh.rst``
+P-K     ``pte_port_rebuild.rst``
 ======  =========================================

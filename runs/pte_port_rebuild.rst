@@ -1,0 +1,69 @@
+.. ============================================================================
+.. pte_port_rebuild.rst          Partition rebuilt from a clean checkout
+.. ============================================================================
+
+==============================================
+Partition rebuilt from a clean checkout (P15)
+==============================================
+
+:Stages: pte_port-synth to pte_port-views (``make pte_port-back``)
+:RTL commit: e2db345
+:Flow commit: 89f2efa for the first attempt, 4b036bf for the second
+:Threads: 4 through placement, 8 from the clock tree on
+
+1. Cause
+========
+
+The build folders of runs P8, P12 and T5 did not outlast their machine, so
+the partition was made again from a clean checkout with ``make
+pte_port-back``. The first attempt did not reproduce P12. Since commit
+7e5846d the functional SDC budgets the write outputs at 50 fF, and every
+stage read it, so the partition was placed, clocked and routed at 50 fF
+as in run P10. Run P12 had instead come from the route of run P8, made at
+20 fF, and an ECO that sized the write drivers for 50 fF. The detailed
+route of the first attempt stalled::
+
+    [INFO DRT-0199]   Number of violations = 3651.
+    [INFO DRT-0199]   Number of violations = 3453.
+    ...
+    [INFO DRT-0199]   Number of violations = 3005.
+
+It was stopped after ten passes and 110 minutes, as P10 had been.
+
+2. Fix
+======
+
+The flow now writes a placement SDC from the functional SDC with the
+write outputs at 20 fF (``build/pte_port/pte_port.place.sdc``). Its
+commands equal those of the SDC that run P8 read. Global placement,
+placement, the clock tree and routing read it, and the ECO, the final
+stage and the views read the 50 fF constraints. The make rule fails if
+the load line it replaces is missing.
+
+3. Result
+=========
+
+The second attempt reproduced run P8 in every figure read so far.
+
+==============================  ============  ============
+Figure                          P8            P15
+==============================  ============  ============
+Setup at global route, SS       -53.0 ps      -53.0 ps
+Setup after repair, SS          -2.5 ps       -2.5 ps
+Hold after repair, FF           9.2 ps        9.2 ps
+Setup after routing, SS         -12.3 ps      -12.3 ps
+Setup TNS after routing, SS     -64.8 ps      -64.8 ps
+Endpoints missing setup         16            16
+Hold after routing, SS and FF   25.2, 3.5 ps  25.2, 3.5 ps
+Router markers                  0             0
+Design area                     10,825 um2    10,825 um2
+==============================  ============  ============
+
+Detailed routing took 22 passes and 95.5 minutes at 8 threads, while a
+CI run shared the machine.
+
+4. Not checked
+==============
+
+The comparison covers the figures above, not the databases bit for bit.
+All figures rest on the typical-only SRAM views and are estimates.
