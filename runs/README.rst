@@ -50,7 +50,7 @@ T6   pte_top   e2db345         sign-off in   -3.7      -3.7         -43.8    n/a
                                parts
 T7   pte_top   e2db345         place, mesh   n/a       n/a          n/a      n/a       n/a    not kept    T-J
                                trial
-P15  pte_port  e2db345         route         -12.3     -64.8        +3.5     0         0      10,825      P-K
+P15  pte_port  e2db345         final         -12.1     -117.7       -1.3     289       0      10,842      P-K
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records

@@ -43,24 +43,30 @@ the load line it replaces is missing.
 3. Result
 =========
 
-The second attempt reproduced run P8 in every figure read so far.
+The second attempt reproduced runs P8 and P12 in every figure read.
 
-==============================  ============  ============
-Figure                          P8            P15
-==============================  ============  ============
-Setup at global route, SS       -53.0 ps      -53.0 ps
-Setup after repair, SS          -2.5 ps       -2.5 ps
-Hold after repair, FF           9.2 ps        9.2 ps
-Setup after routing, SS         -12.3 ps      -12.3 ps
-Setup TNS after routing, SS     -64.8 ps      -64.8 ps
-Endpoints missing setup         16            16
-Hold after routing, SS and FF   25.2, 3.5 ps  25.2, 3.5 ps
-Router markers                  0             0
-Design area                     10,825 um2    10,825 um2
-==============================  ============  ============
+==============================  ==============  ==============
+Figure                          P8, P12         P15
+==============================  ==============  ==============
+Setup at global route, SS       -53.0 ps        -53.0 ps
+Setup after repair, SS          -2.5 ps         -2.5 ps
+Hold after repair, FF           9.2 ps          9.2 ps
+Setup after routing, SS         -12.3 ps, 16    -12.3 ps, 16
+Hold after routing, SS and FF   25.2, 3.5 ps    25.2, 3.5 ps
+ECO cells resized               622             622
+ECO buffers, hold buffers       3, 69           3, 69
+ECO reroute, first pass         23,523          23,523
+ECO reroute passes to 0         10              10
+Final setup, SS                 -12.1 ps, 36    -12.1 ps, 36
+Final setup TNS, SS             -117.7 ps       -117.7 ps
+Final hold, FF                  -1.3 ps, 2      -1.3 ps, 2
+Final slew pins                 0               0
+Design area                     10,842 um2      10,842 um2
+==============================  ==============  ==============
 
-Detailed routing took 22 passes and 95.5 minutes at 8 threads, while a
-CI run shared the machine.
+The route stage's detailed routing took 22 passes and 95.5 minutes at 8
+threads, while a CI run shared the machine, and the ECO's reroute 50.2
+minutes.
 
 4. Not checked
 ==============
