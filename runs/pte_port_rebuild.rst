@@ -68,7 +68,19 @@ The route stage's detailed routing took 22 passes and 95.5 minutes at 8
 threads, while a CI run shared the machine, and the ECO's reroute 50.2
 minutes.
 
-4. Not checked
+4. Sign-off
+===========
+
+The whole sign-off run on P15 is OPEN with 26 checks passed, rtl and slack
+on the pending list. Its record check passed all 23 items, so every
+figure equals the row that run P12 left in ``runs/signoff.csv``::
+
+    OPEN  slack        33 of 36 items passed, 159 s
+    OPEN  rtl          4 of 6 items passed, 964 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF OPEN pte_port (not signed off): 26 passed; open: rtl, slack
+
+5. Not checked
 ==============
 
 The comparison covers the figures above, not the databases bit for bit.
