@@ -80,7 +80,16 @@ figure equals the row that run P12 left in ``runs/signoff.csv``::
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF OPEN pte_port (not signed off): 26 passed; open: rtl, slack
 
-5. Not checked
+5. Own checks
+=============
+
+The scan-shift check passed all eight chains of the final netlist that
+sign-off wrote (1,176 and 1,177 flops, the expected polarity, the pattern
+out after exactly the chain's length). The four-state check passed on the
+RTL. Flat timing, the floor targets and idle power need the top's final
+netlist and were not run.
+
+6. Not checked
 ==============
 
 The comparison covers the figures above, not the databases bit for bit.
