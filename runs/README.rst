@@ -51,6 +51,8 @@ T6   pte_top   e2db345         sign-off in   -3.7      -3.7         -43.8    n/a
 T7   pte_top   e2db345         place, mesh   n/a       n/a          n/a      n/a       n/a    not kept    T-J
                                trial
 P15  pte_port  e2db345         final         -12.1     -117.7       -1.3     289       0      10,842      P-K
+T8   pte_top   e2db345         global route  0.0 at    n/a          -45.0    0         n/a    not kept    T-K
+                               stopped       the tree
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -84,4 +86,5 @@ P-J     ``pte_port_eco_reroute.rst``
 T-I     ``pte_top_eco_full_route.rst``
 T-J     ``pte_top_place_mesh.rst``
 P-K     ``pte_port_rebuild.rst``
+T-K     ``pte_top_route_p15.rst``
 ======  =========================================
