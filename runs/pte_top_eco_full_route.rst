@@ -130,7 +130,7 @@ The fix follows from reading the script and has not been run.
 
 The macros check compared the top's abstract, which still held P8's LEF
 (its obstructions are 72 nm taller and cover P12's), with P12's GDS. A run
-with matching views was started and cut off with the session.
+with matching views was started and stopped with its machine.
 
 5. Second round
 ===============
@@ -141,7 +141,7 @@ all their pins (checkConnectivity, then a crash). The router does not
 write its guide updates back (DRT-0245), so a database routed in full
 has the same mismatch. Each round therefore routes the top in full, about
 55 minutes, and the stage no longer offers a changed-nets route. A second
-full round on the T6 database was cut off with the session and left no
+full round on the T6 database stopped with its machine and left no
 result.
 
 6. Not checked
