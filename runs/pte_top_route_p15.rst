@@ -43,21 +43,34 @@ stopped in the legalizer inside hold repair::
     [INFO DPL-0034] Detailed placement failed on the following 214 instances:
     [ERROR DPL-0036] Detailed placement failed.
 
-All 214 cells are new hold cells, and the worst endpoint is a far
-station's write input. In run T5, on P8's views, the same stage had added
-76 hold cells on far nets and 229 per-input cells. P15's write outputs are
-sized for 50 fF and switch earlier, and in run T6 the station's gated skid
-clock arrived 433 ps after the partition's clock pin at SS. Where the
-legalizer wanted to put the 214 cells was not read, since the stage keeps
-no database when repair itself stops.
+All 214 cells are new hold cells. P15's write outputs are sized for
+50 fF and switch earlier than P8's, and in run T6 the station's gated
+skid clock arrived 433 ps after the partition's clock pin at SS. In run
+T5, on P8's views, the same stage had added 76 hold cells on far nets and
+229 per-input cells.
+
+A probe ran the stage again on the same tree database up to hold repair,
+caught the stop and listed every hold cell. The design then held 5,833
+hold cells. None of the 214 unplaced cells belongs to a fence. 89 of them
+drive station inputs directly (75 in ``u_station3``, 14 in
+``u_station1``), and the other 125 drive hold cells that an earlier
+stage had put on far nets. They lie in two tight groups, at x = 166 um
+and x = 301 um and y = 87 to 90 um, which are the west and east edges of
+``u_port2`` at half its height, inside its keep-out. The legalizer's
+search reaches 27 um from a cell, and it found no free site there.
 
 3. Next step
 ============
 
-Two causes can be worked on. The stations' skid registers can take their
-clock earlier, since the far write paths keep over 120 ps of setup at SS
-(flat timing on P8 and T5), and the fences can be sized for one hold cell
-per write input. Neither was tried in this run.
+Repair left the unplaced cells at the edges of a partition that their
+far nets cross. The repair procedure moves far hold cells
+beside their loads only after repair returns, while the stop came from
+the legalizer inside repair. Three changes follow from the probe, and
+none was tried: give each far station input its own cell beside the load
+before the general hold repair runs, clock the stations' skid registers
+earlier (the far write paths keep over 120 ps of setup at SS in flat
+timing on P8 and T5), and size the station fences for one hold cell per
+write input.
 
 4. Not checked
 ==============
