@@ -186,21 +186,23 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash
 # Routing
 # ------------------------------------------------------------------------------
 
-# Global routing stops on any overflow, and detailed routing starts only when
-# setup and hold at global route are within the gates of settings.tcl.
+# Global routing stops on any overflow. Hold repair on the global route
+# follows as a stage of its own, and detailed routing starts only when setup
+# and hold after it are within the gates of back_settings.tcl.
 $(TOP_BUILD)/route.hash: $(TOP_BUILD)/cts.odb FORCE
 	@mkdir -p $(TOP_BUILD)/logs
 	@$(TOP_STAMP) $@ --files $(TOP_BUILD)/cts.odb $(TOP_ABSTRACT) constraints/pte_top.func.sdc \
-	  $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/bus_plan.py \
+	  $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/route_hold.tcl $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/bus_plan.py \
 	  $(TOP_FLOW)/picture.tcl $(TOP_BACK) --values "tools=$(TOP_TOOLS)"
 
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 	@mkdir -p $(TOP_BUILD)/reports
-	rm -f $@ $(TOP_BUILD)/grt.odb
+	rm -f $@ $(TOP_BUILD)/grt.odb $(TOP_BUILD)/grt_hold.odb
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/global_route.log $(TOP_FLOW)/global_route.tcl
-	$(TOP_OPENROAD_PYTHON) $(TOP_FLOW)/bus_plan.py $(TOP_BUILD)/grt.odb \
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/route_hold.log $(TOP_FLOW)/route_hold.tcl
+	$(TOP_OPENROAD_PYTHON) $(TOP_FLOW)/bus_plan.py $(TOP_BUILD)/grt_hold.odb \
 	  $(TOP_BUILD)/reports/far_bus_route.txt $(TOP_BUILD)/route.guide > $(TOP_BUILD)/logs/bus_route.log
-	PICTURE_DB=$(TOP_BUILD)/grt.odb PICTURE_VIEW=congestion \
+	PICTURE_DB=$(TOP_BUILD)/grt_hold.odb PICTURE_VIEW=congestion \
 	PICTURE_OUT=$(TOP_BUILD)/reports/route_congestion.png QT_QPA_PLATFORM=offscreen \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/picture_congestion.log $(TOP_FLOW)/picture.tcl
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/detail_route.log $(TOP_FLOW)/detail_route.tcl

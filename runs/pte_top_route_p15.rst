@@ -72,6 +72,13 @@ earlier (the far write paths keep over 120 ps of setup at SS in flat
 timing on P8 and T5), and size the station fences for one hold cell per
 write input.
 
+A later probe on the same tree database (record T-L) showed a different
+cause. The legalizer that the incremental router runs inside repair
+finds no site for any cell outside a region, wherever the cell lies,
+since every row of the top belongs to a region. A new cell beside a
+station register failed in the same way as one at ``u_port2``'s edge.
+The position at the partition's edge did not cause the stop.
+
 4. Not checked
 ==============
 

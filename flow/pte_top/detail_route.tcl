@@ -7,7 +7,7 @@ source $flow_dir/back_settings.tcl
 source $flow_dir/libraries.tcl
 
 set_thread_count $route_threads
-read_db $build_dir/grt.odb
+read_db $build_dir/grt_hold.odb
 read_kit_liberty_corners $repair_corners
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -17,7 +17,7 @@ set_kit_parasitics
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
-if {![grt::have_routes]} { error "detail_route: grt.odb holds no global routes" }
+if {![grt::have_routes]} { error "detail_route: grt_hold.odb holds no global routes" }
 
 # ------------------------------------------------------------------------------
 # Detailed route

@@ -6,6 +6,7 @@ source flow/pte_top/settings.tcl
 source $flow_dir/back_settings.tcl
 source $flow_dir/libraries.tcl
 source $flow_dir/geometry.tcl
+source $flow_dir/regions.tcl
 
 set_thread_count $thread_count
 read_db $build_dir/cts.odb
@@ -93,18 +94,20 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+set regions [lift_regions]
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 repair_hold $hold_margin_ps
 
 lassign [add_far_input_hold_cells $far_hold_margin_ps] far_loads moved
 puts "global_route: $far_loads far station inputs given a hold cell, $moved cells beside their loads"
+restore_regions $regions
 legalize global_route
 tee -variable incremental_log [list global_route -end_incremental -verbose \
   -congestion_report_file $report_dir/route_congestion_repair.rpt]
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
-# Gate and database
+# Overflow gate and database
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
@@ -133,14 +136,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 
 write_db $build_dir/grt.odb
 
-set setup [tcl::mathfunc::min {*}[lmap corner $repair_corners {worst_slack -max -corner $corner}]]
-set hold  [tcl::mathfunc::min {*}[lmap corner $repair_corners {worst_slack -min -corner $corner}]]
 if {[total_overflow $incremental_log] > 0 || [guides_above $build_dir/route.guide $router_top_layer] > 0} {
   puts "global_route: overflow or $router_top_layer guides after repair; detailed routing is not started"
-  exit 1
-}
-if {$setup < $route_setup_gate_ps || $hold < $route_hold_gate_ps} {
-  puts "global_route: setup $setup ps and hold $hold ps against the gate of\
-    $route_setup_gate_ps and $route_hold_gate_ps ps; detailed routing is not started"
   exit 1
 }
