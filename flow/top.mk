@@ -213,9 +213,12 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 
 # Rounds on extracted parasitics, two in the functional mode and one in the
 # shift mode, each of which routes the top again in full. A round with
-# nothing to fix passes its database on unchanged. TOP_ECO=none passes the
-# routed database on.
-TOP_ECO ?= repair
+# nothing to fix passes its database on unchanged. TOP_ECO=func runs the
+# first functional round alone, and TOP_ECO=none passes the routed database
+# on. The stage is off by default: on the route stage's hold repair, one
+# functional round took hold at SS from -5.3 ps to -21.8 ps, since its full
+# reroute moves the far write nets (run T9).
+TOP_ECO ?= none
 
 $(TOP_BUILD)/eco.hash: $(TOP_BUILD)/routed.odb FORCE
 	@mkdir -p $(TOP_BUILD)/logs
@@ -232,6 +235,9 @@ ifeq ($(TOP_ECO),repair)
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_func2.log $(TOP_FLOW)/eco.tcl
 	ECO_MODE=shift ECO_IN=$(TOP_BUILD)/eco_func2.odb ECO_OUT=$@ \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_shift.log $(TOP_FLOW)/eco.tcl
+else ifeq ($(TOP_ECO),func)
+	ECO_MODE=func ECO_IN=$(TOP_BUILD)/routed.odb ECO_OUT=$@ \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_func.log $(TOP_FLOW)/eco.tcl
 else
 	cp $(TOP_BUILD)/routed.odb $@
 endif

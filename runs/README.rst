@@ -53,6 +53,8 @@ T7   pte_top   e2db345         place, mesh   n/a       n/a          n/a      n/a
 P15  pte_port  e2db345         final         -12.1     -117.7       -1.3     289       0      10,842      P-K
 T8   pte_top   e2db345         global route  0.0 at    n/a          -45.0    0         n/a    not kept    T-K
                                stopped       the tree
+T9   pte_top   e2db345         sign-off in   0.0       0            -6.7     0         0      77,043      T-L
+                               parts
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -87,4 +89,5 @@ T-I     ``pte_top_eco_full_route.rst``
 T-J     ``pte_top_place_mesh.rst``
 P-K     ``pte_port_rebuild.rst``
 T-K     ``pte_top_route_p15.rst``
+T-L     ``pte_top_route_hold.rst``
 ======  =========================================
