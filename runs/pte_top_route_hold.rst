@@ -126,12 +126,23 @@ check passed. The floor targets failed on the summed IR of VDD alone::
     FAIL ir_VDD         partition 0.71% (per rail) + top 2.32% (per rail) = 3.03% (at most 3%)
     PASS ir_VSS         partition 0.51% (per rail) + top 2.28% (per rail) = 2.79% (at most 3%)
 
-Flat timing failed in both modes::
+Idle power failed at 43.3% of full load (43.43 mW against 100.31 mW of
+standard-cell power at TT), against 15%. Flat timing failed in both
+modes::
 
     flat_timing: FAIL func SS all setup -17.1 ps at u_occupancy_pool/pool_free[8]$_SDFF_PP0_/D
     flat_timing: FAIL func SS all hold -9.7 ps at u_station2/noc_wr_valid$_SDFFE_PN0P_/D
     flat_timing: FAIL func FF all hold -6.7 ps at u_station2/noc_wr_addr[38]$_DFF_P_/SI
     flat_timing: FAIL shift SS all hold -47.6 ps at u_reset_control/u_core_sync/first_stage$_DFF_PN0_/RESETN
+
+Sign-off's lvs ran again on its own on this GDS with the same version
+1.6d (build folder ``signoff_t9_lvs``). Its process reached 45.6 GB of
+resident memory after about 21 minutes, and the kernel ended it before it
+printed a verdict::
+
+    Out of memory: Killed process 12553 (python3) total-vm:49201964kB, anon-rss:45633080kB
+
+The item stays a 'tool:' row, and the own layout match stands in.
 
 4. ECO round
 ============
