@@ -55,6 +55,8 @@ T8   pte_top   e2db345         global route  0.0 at    n/a          -45.0    0  
                                stopped       the tree
 T9   pte_top   e2db345         sign-off in   0.0       0            -6.7     0         0      77,043      T-L
                                parts
+T10  pte_top   e2db345         global route  -0.9      n/a          -18.8    0         n/a    not kept    T-L
+                               stopped
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records

@@ -163,7 +163,24 @@ new route moved the far write nets::
 The ECO stage is now off by default, and run T9's layout without it
 stands as the top's result.
 
-5. Not checked
+5. Wider margin in the stations (T10)
+=====================================
+
+Run T10 tried to absorb the shift from global to detailed route by
+giving every station endpoint within 30 ps of hold a cell of its own, in
+place of the route stage's 10 ps. Over the whole top that margin reached
+6,283 endpoints, and in the stations alone 5,964 in the first pass and
+112 in the second. Hold at global route came out worse, and the gate
+stopped the run before detailed routing::
+
+    route_hold: setup -0.9319212105941298 ps and hold -18.78663898626229 ps against the gate of -30 and -10 ps; detailed routing is not started
+
+The 6,076 new cells took the top to 43,488 instances. Why hold fell was
+not read. The legalizer may have moved neighbouring cells and clock
+buffers in the crowded station regions, which was not checked. The
+change was withdrawn, and the flow stands as in run T9.
+
+6. Not checked
 ==============
 
 The first global-route stage of this run came from ``global_route.tcl``
