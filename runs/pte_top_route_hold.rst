@@ -96,7 +96,13 @@ stage's report on extracted parasitics read::
 Sign-off ran on this layout without drc, lvs and the checks of the
 function group, which read only the RTL (build folder ``signoff_t9``).
 It passed 18 checks, routing among them. Setup is met in both modes at
-every corner, so the pending row for the top's setup no longer applies.
+every corner, so the pending row for the top's setup no longer applies
+and was removed. A second run of the same checks with ``--record``
+(build folder ``signoff_t9_record``) wrote the top's 13 figures to
+``runs/signoff.csv`` and ended as below, with every miss on the pending
+list::
+
+    SIGNOFF PARTIAL pte_top (not signed off): 18 passed; open: ir, slack, electrical, levels
 
 ============================  ======================  ======================
 Figure                        run T5 (P8 views)       run T9 (P15 views)
