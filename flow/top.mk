@@ -211,19 +211,23 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 # Timing ECO
 # ------------------------------------------------------------------------------
 
-# Rounds on extracted parasitics, two in the functional mode and one in the
-# shift mode, each of which routes the top again in full. A round with
-# nothing to fix passes its database on unchanged. TOP_ECO=func runs the
-# first functional round alone, and TOP_ECO=none passes the routed database
-# on. The stage is off by default: on the route stage's hold repair, one
-# functional round took hold at SS from -5.3 ps to -21.8 ps, since its full
-# reroute moves the far write nets (run T9).
-TOP_ECO ?= none
+# The default hold ECO (TOP_ECO=hold) lists the endpoints of the extracted
+# routed top under the hold margin, gives each a hold cell on the database
+# that the detailed route started from, and routes that database again. Its
+# guides are the first route's everywhere but at the new cells, so the far
+# write nets keep their tracks (run T12). TOP_ECO=repair runs two functional
+# rounds and one shift round of repair, each of which routes the top again
+# from a fresh global route, TOP_ECO=func the first of those alone, and
+# TOP_ECO=none passes the routed database on. One functional round took hold
+# at SS from -5.3 ps to -21.8 ps, since its global route moved the far write
+# nets (run T9).
+TOP_ECO ?= hold
 
 $(TOP_BUILD)/eco.hash: $(TOP_BUILD)/routed.odb FORCE
 	@mkdir -p $(TOP_BUILD)/logs
 	@$(TOP_STAMP) $@ --files $(TOP_BUILD)/routed.odb $(TOP_ABSTRACT) \
-	  constraints/pte_top.func.sdc constraints/pte_top.shift.sdc $(TOP_FLOW)/eco.tcl $(TOP_BACK) \
+	  constraints/pte_top.func.sdc constraints/pte_top.shift.sdc $(TOP_FLOW)/eco.tcl \
+	  $(TOP_FLOW)/eco_hold_pick.tcl $(TOP_FLOW)/eco_hold_place.tcl $(TOP_FLOW)/detail_route.tcl $(TOP_BACK) \
 	  --values "eco=$(TOP_ECO)" "tools=$(TOP_TOOLS)"
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
@@ -235,6 +239,13 @@ ifeq ($(TOP_ECO),repair)
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_func2.log $(TOP_FLOW)/eco.tcl
 	ECO_MODE=shift ECO_IN=$(TOP_BUILD)/eco_func2.odb ECO_OUT=$@ \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_shift.log $(TOP_FLOW)/eco.tcl
+else ifeq ($(TOP_ECO),hold)
+	ECO_IN=$(TOP_BUILD)/routed.odb ECO_LIST=$(TOP_BUILD)/eco_hold_endpoints.txt \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_hold_pick.log $(TOP_FLOW)/eco_hold_pick.tcl
+	ECO_LIST=$(TOP_BUILD)/eco_hold_endpoints.txt ECO_OUT=$(TOP_BUILD)/grt_eco.odb \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_hold_place.log $(TOP_FLOW)/eco_hold_place.tcl
+	DETAIL_ROUTE_IN=$(TOP_BUILD)/grt_eco.odb DETAIL_ROUTE_OUT=$@ DETAIL_ROUTE_TAG=eco_route \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_route.log $(TOP_FLOW)/detail_route.tcl
 else ifeq ($(TOP_ECO),func)
 	ECO_MODE=func ECO_IN=$(TOP_BUILD)/routed.odb ECO_OUT=$@ \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_func.log $(TOP_FLOW)/eco.tcl

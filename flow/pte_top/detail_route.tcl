@@ -6,8 +6,13 @@ source flow/pte_top/settings.tcl
 source $flow_dir/back_settings.tcl
 source $flow_dir/libraries.tcl
 
+# The hold ECO routes its own database again through this script.
+set route_in  [expr {[info exists ::env(DETAIL_ROUTE_IN)]  ? $::env(DETAIL_ROUTE_IN)  : "$build_dir/grt_hold.odb"}]
+set route_out [expr {[info exists ::env(DETAIL_ROUTE_OUT)] ? $::env(DETAIL_ROUTE_OUT) : "$build_dir/routed.odb"}]
+set tag       [expr {[info exists ::env(DETAIL_ROUTE_TAG)] ? $::env(DETAIL_ROUTE_TAG) : "route"}]
+
 set_thread_count $route_threads
-read_db $build_dir/grt_hold.odb
+read_db $route_in
 read_kit_liberty_corners $repair_corners
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -17,7 +22,7 @@ set_kit_parasitics
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
-if {![grt::have_routes]} { error "detail_route: grt_hold.odb holds no global routes" }
+if {![grt::have_routes]} { error "detail_route: $route_in holds no global routes" }
 
 # ------------------------------------------------------------------------------
 # Detailed route
@@ -27,7 +32,7 @@ if {![grt::have_routes]} { error "detail_route: grt_hold.odb holds no global rou
 # left the range up to M8.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
-set route_args [list -verbose 1 -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10]
+set route_args [list -verbose 1 -output_drc $report_dir/${tag}_drc.rpt -drc_report_iter_step 10]
 detailed_route {*}$route_args
 
 # ------------------------------------------------------------------------------
@@ -38,7 +43,7 @@ detailed_route {*}$route_args
 # on ASAP7. It stays, so that a change of rules shows here, and each repair
 # that inserts a diode needs another detailed route.
 set rounds 0
-while {[check_antennas -report_file $report_dir/route_antennas.txt] && $rounds < 3} {
+while {[check_antennas -report_file $report_dir/${tag}_antennas.txt] && $rounds < 3} {
   repair_antennas
   detailed_route {*}$route_args
   incr rounds
@@ -51,7 +56,7 @@ while {[check_antennas -report_file $report_dir/route_antennas.txt] && $rounds <
 # The routed database is kept before fill, so that a fault in the last steps
 # costs no second detailed route. The fillers carry rails only, so they go in
 # after routing and touch no wire.
-write_db $build_dir/detail_routed.odb
+write_db [file join [file dirname $route_out] detail_[file tail $route_out]]
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
@@ -61,19 +66,19 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 
 set markers 0
-if {[file exists $report_dir/route_drc.rpt]} {
-  foreach line [split [read [open $report_dir/route_drc.rpt]] "\n"] {
+if {[file exists $report_dir/${tag}_drc.rpt]} {
+  foreach line [split [read [open $report_dir/${tag}_drc.rpt]] "\n"] {
     if {[string match "violation type:*" [string trim $line]]} { incr markers }
   }
 }
-set handle [open $report_dir/route_detail_summary.txt w]
+set handle [open $report_dir/${tag}_detail_summary.txt w]
 puts $handle [format "%-24s %10d" "router violations" $markers]
 puts $handle [format "%-24s %10d" "antenna rounds" $rounds]
 puts $handle [format "%-24s %10d" instances [llength [$block getInsts]]]
 close $handle
-report_wire_length -summary -detailed_route -file $report_dir/route_wire_length.txt
+report_wire_length -summary -detailed_route -file $report_dir/${tag}_wire_length.txt
 
-write_db $build_dir/routed.odb
+write_db $route_out
 if {$markers > 0} {
   puts "detail_route: $markers router violations remain"
   exit 1

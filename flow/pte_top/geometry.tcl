@@ -260,3 +260,26 @@ proc rename_clashing_nets {} {
   }
   return $renamed
 }
+
+# One hold cell ahead of a load pin, placed beside the load in its region
+proc add_hold_cell {iterm master {prefix route_hold}} {
+  global hold_cell_count
+  set block [ord::get_db_block]
+  set load [$iterm getInst]
+  set net  [$iterm getNet]
+  set cell [odb::dbInst_create $block $master ${prefix}_$hold_cell_count]
+  set cell_net [odb::dbNet_create $block ${prefix}_net_$hold_cell_count]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $cell_net
+  $iterm connect $cell_net
+  $net setDoNotTouch $kept
+  lassign [$load getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set group [$load getGroup]
+  if {$group ne "NULL"} { $group addInst $cell }
+  incr hold_cell_count
+}

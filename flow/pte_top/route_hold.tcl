@@ -43,27 +43,6 @@ foreach corner $repair_corners {
 # Far station inputs
 # ------------------------------------------------------------------------------
 
-# One hold cell ahead of a load pin, placed beside the load in its region
-proc add_hold_cell {iterm master} {
-  global hold_cell_count
-  set block [ord::get_db_block]
-  set load [$iterm getInst]
-  set net  [$iterm getNet]
-  set cell [odb::dbInst_create $block $master route_hold_$hold_cell_count]
-  set cell_net [odb::dbNet_create $block route_hold_net_$hold_cell_count]
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  $iterm disconnect
-  [$cell findITerm A] connect $net
-  [$cell findITerm Y] connect $cell_net
-  $iterm connect $cell_net
-  $net setDoNotTouch $kept
-  lassign [$load getLocation] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  [$load getGroup] addInst $cell
-  incr hold_cell_count
-}
 set hold_cell_count 0
 
 
@@ -158,10 +137,13 @@ set endpoint_no_room 0
 for {set pass 0} {$pass < 2} {incr pass} {
   estimate_parasitics -placement
   estimate_parasitics -global_routing
+
+  # Path ends are read out before any other timing query, which frees them.
+  set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $hold_margin_ps] {get_property $path endpoint}]
+
   set loads {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $hold_margin_ps] {
-    set pin [get_property $path endpoint]
+  foreach pin $endpoints {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} continue
     if {[get_property $pin slack_max] < $hold_cell_room} {
@@ -223,6 +205,8 @@ foreach corner $repair_corners {
     -digits 1 > $report_dir/route_global_setup_$corner.txt
   report_checks -path_delay min -corner $corner -group_path_count 10 \
     -digits 1 > $report_dir/route_global_hold_$corner.txt
+  report_checks -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 40 -format end > $report_dir/route_hold_endpoints_$corner.txt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_global_electrical.txt
 

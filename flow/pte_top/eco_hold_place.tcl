@@ -1,0 +1,77 @@
+# ==============================================================================
+# eco_hold_place.tcl             Hold cells ahead of the detailed route
+# ==============================================================================
+
+source flow/pte_top/settings.tcl
+source $flow_dir/back_settings.tcl
+source $flow_dir/libraries.tcl
+source $flow_dir/geometry.tcl
+
+set_thread_count $thread_count
+read_db $build_dir/grt_hold.odb
+read_kit_liberty_corners $repair_corners
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_kit_parasitics
+
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+if {![grt::have_routes]} { error "eco_hold_place: grt_hold.odb holds no global routes" }
+
+# ------------------------------------------------------------------------------
+# Hold cells
+# ------------------------------------------------------------------------------
+
+# The endpoints come from the extracted routed top. Each gets its cell on
+# the database that the detailed route started from, and only the nets of
+# the new cells and their neighbours are routed globally again, so that
+# the second detailed route follows the first one's guides everywhere else.
+# A failing endpoint takes the slower cell.
+set_routing_layers -signal $min_routing_layer-$router_top_layer \
+  -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set db              [ord::get_db]
+set slow_master     [$db findMaster [lindex $hold_cells 2]]
+set fast_master     [$db findMaster [lindex $hold_cells 1]]
+set hold_cell_count 0
+set missing         0
+set handle [open $::env(ECO_LIST)]
+foreach line [split [read $handle] "\n"] {
+  if {[llength $line] != 3} continue
+  lassign $line name slack setup
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    incr missing
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    incr missing
+    continue
+  }
+  add_hold_cell $iterm [expr {$slack < 0 ? $slow_master : $fast_master}] eco_hold
+}
+close $handle
+if {$missing} { error "eco_hold_place: $missing listed endpoints not found in grt_hold.odb" }
+
+global_connect
+legalize eco_hold
+tee -variable incremental_log [list global_route -end_incremental -verbose \
+  -congestion_report_file $report_dir/eco_hold_congestion.rpt]
+check_placement -verbose
+
+set overflow ""
+foreach line [split $incremental_log "\n"] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+    set overflow $total
+  }
+}
+if {$overflow eq ""} { error "eco_hold_place: no overflow total found in the router's report" }
+puts "eco_hold_place: $hold_cell_count hold cells, overflow $overflow"
+write_db $::env(ECO_OUT)
+if {$overflow > 0} { exit 1 }
