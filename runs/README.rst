@@ -57,6 +57,10 @@ T9   pte_top   e2db345         sign-off in   0.0       0            -6.7     0  
                                parts
 T10  pte_top   e2db345         global route  -0.9      n/a          -18.8    0         n/a    not kept    T-L
                                stopped
+T11  pte_top   e2db345         global route  -0.9      n/a          -5.6     0         n/a    not kept    T-M
+                               stopped
+T12  pte_top   e2db345         sign-off in   0.0       0            +6.2     0         0      77,053      T-M
+                               parts
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -92,4 +96,5 @@ T-J     ``pte_top_place_mesh.rst``
 P-K     ``pte_port_rebuild.rst``
 T-K     ``pte_top_route_p15.rst``
 T-L     ``pte_top_route_hold.rst``
+T-M     ``pte_top_eco_hold.rst``
 ======  =========================================

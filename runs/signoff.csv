@@ -20,16 +20,16 @@ pte_port,setup_slack_ns,-0.012093
 pte_port,synth_cells,57518
 pte_port,timed_endpoints,39860
 pte_port,wire_length_um,490966
-pte_top,cell_area_um2,4345.38
+pte_top,cell_area_um2,4355.26
 pte_top,core_area_um2,95521.3
 pte_top,die_area_um2,96861.1
 pte_top,excepted_endpoints,188
 pte_top,exceptions,10
-pte_top,hold_slack_ns,-0.00674
+pte_top,hold_slack_ns,0.006153
 pte_top,max_delays_ns,1.176
 pte_top,period_ns,1.176
-pte_top,power_mw,192.217
+pte_top,power_mw,192.226
 pte_top,setup_slack_ns,0
 pte_top,synth_cells,15336
 pte_top,timed_endpoints,32111
-pte_top,wire_length_um,444599
+pte_top,wire_length_um,444393
