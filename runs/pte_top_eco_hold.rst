@@ -95,10 +95,18 @@ in T9. The final stage's report on extracted parasitics read::
     SS              0.0          0.0       10.6          0.0
     FF            112.8          0.0        6.2          0.0
 
-Sign-off ran on this layout without drc, lvs and the function group
-(build folder ``signoff_t12``). Hold passes in both modes at every
-corner, so the pending row for the top's hold no longer applies and was
-removed.
+Sign-off ran on this layout without lvs and the function group (build
+folder ``signoff_t12``). Hold passes in both modes at every corner, so
+the pending row for the top's hold no longer applies and was removed.
+A run of drc alone then found no marker on the 199 windows that sign-off
+draws of the die's 992, outside the 17 rules that stock blocks break too
+(178,711 markers, not judged). It took 25 minutes with no memory trouble,
+and it failed only because the pending row for the top's drc no longer
+applied, so that row was removed. The last run, with ``--record``,
+took every layout check, drc among them (build folder
+``signoff_t12_full``)::
+
+    SIGNOFF PARTIAL pte_top (not signed off): 20 passed; open: ir, electrical, levels
 
 ============================  ======================  ======================
 Figure                        run T9                  run T12
@@ -125,5 +133,10 @@ which the ECO does not touch.
 Only one ECO round was run. A second round on T12 would find its own
 endpoints under the margin and route once more. The ECO takes endpoints
 from the functional mode alone; the shift mode's hold passes on T12 as
-sign-off read it. The top's drc was not run on T12, and its lvs stays a
-'tool:' row.
+sign-off read it. The top's lvs ran alone on T12's GDS (build folder
+``signoff_t12_lvs``), and the kernel ended the command's process at
+46.6 GB after about 22 minutes, with no verdict::
+
+    Out of memory: Killed process 10451 (python3) total-vm:48853484kB, anon-rss:46599348kB
+
+It stays a 'tool:' row.
