@@ -215,7 +215,7 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 # routed top under the hold margin, gives each a hold cell on the database
 # that the detailed route started from, and routes that database again. Its
 # guides are the first route's everywhere but at the new cells, so the far
-# write nets keep their tracks (run T12). TOP_ECO=repair runs two functional
+# write nets keep their guides (run T12). TOP_ECO=repair runs two functional
 # rounds and one shift round of repair, each of which routes the top again
 # from a fresh global route, TOP_ECO=func the first of those alone, and
 # TOP_ECO=none passes the routed database on. One functional round took hold

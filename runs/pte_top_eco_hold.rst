@@ -51,12 +51,20 @@ at FF::
     SS             -0.9      -28.1       -0.9      -28.1       -0.9       -5.6
     FF            136.9      -13.2      136.9      -13.2      136.9       -4.8
 
-The incremental route after the new cells rerouted 754 nets, far write
-nets among them, and an endpoint that had more than 40 ps before the pass
-(``u_station3/skid_word[448]``, behind ``u_port3/wr_data[384]``) ended at
--5.6 ps. A far write net's hold moves with every global route that takes
+The incremental route after the first 361 cells rerouted 754 nets, and
+an endpoint that had more than 40 ps before the pass
+(``u_station3/skid_word[448]``, behind ``u_port3/wr_data[384]`` and a
+BUFx2 of the tree stage's repair) ended at -5.6 ps. A move of over 45 ps
+points to a new route of its far write net; the list of rerouted nets was
+not read. A far write net's hold moves with every global route that takes
 it again, so no margin chosen on one route holds on the next. The change
 was withdrawn, and detailed routing was not started.
+
+Two earlier attempts of T11 ended with a segmentation fault (exit 139)
+at a point that the cut-off log did not show, after the far input cells.
+The third attempt, whose endpoint pass read every path end before any
+other timing query, ran to its end. The route stage keeps that order. The
+cause of the faults was not found.
 
 3. Fix: an ECO on the extracted route
 =====================================
@@ -72,7 +80,7 @@ The ECO stage gains a hold mode (``TOP_ECO=hold``):
   globally again.
 * ``detail_route.tcl`` routes that database again in full. Its guides are
   those of the first route everywhere but at the new cells, so the far
-  write nets take the same tracks.
+  write nets are routed on the same guides as before.
 
 The ECO does not route the first routed database incrementally. A probe
 read T9's routed database, rebuilt every net's guides from its wires, gave
