@@ -135,6 +135,11 @@ The worst hold paths now run from ``u_port3/wr_data[147]`` (SS) and
 ``u_station3``. The slew misses are those of T9, on the far write nets,
 which the ECO does not touch.
 
+The ECO stage was then run again through ``make top-finish`` from the
+same routed database. Its database came out byte for byte equal to the
+first one's, so make left the final stage as it was. The stage repeats at
+its pinned thread counts.
+
 5. Not checked
 ==============
 
