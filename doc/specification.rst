@@ -855,3 +855,101 @@ the grant state 11,167 and the announcement queue 5,736. The planned size of
 the partition is therefore 48,000 cells at synthesis, with the size check's
 margin of 1.5 times. ``SENDERS`` stays 64, because the kit has the 256x64 and
 64x64 one-read one-write macros only for that depth.
+
+12.5 Mutant survivors
+---------------------
+
+Sign-off's mutant check leaves seven survivors on the RTL of commit
+8065775, four in the partition's run P20 and three at the top in CI. The
+testbench cannot catch any of them with a check taken from the interface
+specification. Three change nothing at the ports, and four change only the
+cycle of a later grant frame, in cases where the interface specification
+fixes no cycle. The survivors are listed below.
+
+=========  ==================================================  =====================================
+Survivor   Change                                              Effect at the ports
+=========  ==================================================  =====================================
+P20 #7     ``epoch_base_load`` not reset                       none
+P20 #19    ``compute_left`` of a word 0 that is not current    none
+           is 1 instead of 0
+P20 #30    sender 7 ends its message in the cycle of a         the next message's grant frames one
+           refresh that carries no grant                       cycle earlier, same contents
+P20 #102   word 1 valid bit not taken from the write           none
+           register
+Top #20    head of sender 25 of port 0 moved by a clear        the cycle in which a later descriptor
+           without an announcement                             read meets an announcement
+Top #24    the same for sender 23 of port 2                    as #20
+Top #102   ``direct_load`` of port 3 ignores a held pick of    the new message's grant frames two
+           the announcing sender                               cycles earlier, same contents
+=========  ==================================================  =====================================
+
+Each mutation was applied by hand to a copy of the RTL outside the
+repository. The copy ran the twelve testbench runs and a directed case
+that reaches the changed logic, and its MAC TX frames and NoC writes were
+compared cycle by cycle with those of the unchanged RTL. Every run passed,
+and the traces differed only as the table states. This is evidence by
+reasoning and trace comparison, not a proof.
+
+P20 #7. Without its reset, the load pulse of ``EPOCH_BASE`` follows the
+write decode in every cycle. Inside a core reset the decode is 1 only in
+the reset's first cycle, when a write to ``EPOCH_BASE`` still sits in the
+request register. Every register that reads the pulse is reset on the next
+edge (the sender epochs, whose reset takes priority over the load, and the
+held copy of the pulse), or is rewritten in every cycle and read only with
+a pick in the read stage, which a reset of 16 cycles holds empty. A reset
+of a single edge would load the epochs with ``EPOCH_BASE``, which the same
+edge has set to 0. The directed case, a core reset swept across an
+``EPOCH_BASE`` write of port 0, reached the pulse.
+
+P20 #19. ``compute_left`` feeds only the chunk count of the refresh, which
+becomes 1 instead of 0. The sender context takes off the picks made since
+the grant was read, at least the grant's own, and stops at 0, so the
+chunks left to pick are 0 either way. The count would differ only with a
+chunk size of 0. ``TOKEN_SIZE`` refuses 0 (interface specification,
+section 10.3), and its copies in the pick path take the register's value
+within two cycles, well inside a reset of 16 cycles. The directed case was a pick after ``EPOCH_BASE`` was
+written in mid-message on port 0.
+
+P20 #30. A refresh without a grant comes from a pick that finds word 0 not
+current or no beats left, and it always leaves no chunk to pick. The
+unchanged RTL then ends the message on the next cycle, since no pick of
+the sender can be in flight and its outstanding count is already 0. The
+mutant ends it in the refresh's own cycle, so the queue slot is freed and
+the next descriptor loaded one cycle earlier. A refresh without a grant
+meets an outstanding count of 0 only after ``EPOCH_BASE`` is written while
+the sender is RUNNING with its granted data landed, which section 6.3 of
+the interface specification excludes from normal use. A pick that finds
+no beats left comes within three cycles of the message's last grant,
+whose data cannot have landed by then. The interface specification fixes
+no cycle for the end of such a message or for the next message's grants.
+
+P20 #102. The bypass matters only for a data header classified while its
+sender's valid bit of word 1 is clear and a write of the same sender is in
+the write register. That is the first write after a core reset or an epoch
+step, and it is always a descriptor load, because an accepted header needs
+a grant and a grant needs a load. Until that message's first grant is
+computed, the outstanding count is 0, which the step or reset left, so the
+header fails the outstanding check and halts its sender in both versions.
+A header of another epoch is stale in both. The contexts run reaches the
+case 14 times on port 0 with identical traces.
+
+Top #20 and #24. The cleared queue is empty either way, and the sender's
+next announcements fill its eight slots in order from whatever slot the
+head names, so descriptors are read in the same order with the same
+contents. Only the bank of each slot changes (slot k lies in bank k[0]).
+The bank decides in which cycle a descriptor read that meets an
+announcement write waits (interface specification, section 13), and so
+the cycle of that message's first grant. The testbench runs reach the
+changed head 18 times on port 0 and 9 times on port 2 with identical
+traces.
+
+Top #102. A held pick of a sender with no message loaded exists only when
+a drop and add, or a protocol error and a sender reset, stepped the sender
+in the cycle of its pick. The pick is then stale and returns its 64 beats in both
+versions. The mutant loads the announcement of the next cycle straight into
+both words, and the RTL sends it through the queue. In the directed case,
+a drop and add swept across a pick of port 3 with the sender's
+announcement one cycle later, the mutant's grant frames left two cycles
+earlier with the same contents. The interface specification fixes the
+grant latency only without contention (section 12.1), and a pick of the
+same sender in flight is contention.
