@@ -168,6 +168,14 @@ registered at edge 5 together with ``pool_debit``. Word 0 is read at edge
 presented from the TX register at edge 8. The pick-to-TX depth D is 4
 cycles.
 
+The direct load at edge 3 needs a cycle in which the words are free of a
+held read and a verdict write, no command applies, no sender halts on an
+error, no earlier load is waiting, the sender's queue is empty and its
+descriptor not yet loaded, and no held pick belongs to the same sender.
+Otherwise the descriptor takes the queue path and is loaded from its slot
+later, so that the decision rests on flops. Grants of such a message leave
+later than edge 8.
+
 A sender may be picked again while its word 0 update is still in the
 pipeline. The scheduler and the grant state then take the newest word from
 every update in flight, including a write on the read's own edge, because
