@@ -26,7 +26,7 @@ TOP_ABSTRACT        := $(TOP_BUILD)/abstract/pte_port.lef \
                        $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/abstract/pte_port_$(corner).lib)
 
 .PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-cts top-route \
-        top-eco top-finish top-early check-floorplan test-check-floorplan FORCE
+        top-eco top-vt-swap top-finish top-early check-floorplan test-check-floorplan FORCE
 
 top-abstract:  $(TOP_BUILD)/abstract/pte_port.lef
 top-synth:     $(TOP_BUILD)/1_synth.v
@@ -36,6 +36,7 @@ top-place:     $(TOP_BUILD)/placed.odb
 top-cts:       $(TOP_BUILD)/cts.odb
 top-route:     $(TOP_BUILD)/routed.odb
 top-eco:       $(TOP_BUILD)/eco.odb
+top-vt-swap:   $(TOP_BUILD)/vt.odb
 top-finish:    $(TOP_BUILD)/6_final.gds
 
 # Each stage hashes its inputs into a stamp, which changes only with their
@@ -254,6 +255,24 @@ else
 endif
 
 # ------------------------------------------------------------------------------
+# Threshold swap
+# ------------------------------------------------------------------------------
+
+# Logic cells and data buffers of paths within the setup margin on the
+# extracted ECO database take their SLVT twins, which keep every pin and
+# wire in place. Run T14 ended its hold ECO 7.8 ps short of setup on the
+# pool's debit paths from the far partitions.
+$(TOP_BUILD)/vt_swap.hash: $(TOP_BUILD)/eco.odb FORCE
+	@mkdir -p $(TOP_BUILD)/logs
+	@$(TOP_STAMP) $@ --files $(TOP_BUILD)/eco.odb $(TOP_ABSTRACT) constraints/pte_top.func.sdc \
+	  $(TOP_FLOW)/vt_swap.tcl $(TOP_BACK) --values "tools=$(TOP_TOOLS)"
+
+$(TOP_BUILD)/vt.odb: $(TOP_BUILD)/vt_swap.hash
+	@mkdir -p $(TOP_BUILD)/reports
+	rm -f $@
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/vt_swap.log $(TOP_FLOW)/vt_swap.tcl
+
+# ------------------------------------------------------------------------------
 # Final database and GDS
 # ------------------------------------------------------------------------------
 
@@ -269,10 +288,10 @@ TOP_KIT_GDS  := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
                 $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 TOP_GDS_COPY := $(TOP_BUILD)/abstract/pte_port.gds
 
-$(TOP_BUILD)/finish.hash: $(TOP_BUILD)/eco.odb FORCE
+$(TOP_BUILD)/finish.hash: $(TOP_BUILD)/vt.odb FORCE
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/abstract
 	@cmp -s $(TOP_PARTITION_GDS) $(TOP_GDS_COPY) || cp $(TOP_PARTITION_GDS) $(TOP_GDS_COPY)
-	@$(TOP_STAMP) $@ --files $(TOP_BUILD)/eco.odb $(TOP_ABSTRACT) $(TOP_GDS_COPY) \
+	@$(TOP_STAMP) $@ --files $(TOP_BUILD)/vt.odb $(TOP_ABSTRACT) $(TOP_GDS_COPY) \
 	  constraints/pte_top.func.sdc $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clock_report.tcl \
 	  $(TOP_FLOW)/picture.tcl $(TOP_BACK) --values "tools=$(TOP_TOOLS)"
 

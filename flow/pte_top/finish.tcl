@@ -9,7 +9,7 @@ source $flow_dir/clock_report.tcl
 source $flow_dir/geometry.tcl
 
 set_thread_count $thread_count
-read_db $build_dir/eco.odb
+read_db $build_dir/vt.odb
 read_kit_liberty_corners $repair_corners
 set ::clock_tree_built 1
 read_sdc $func_sdc
