@@ -80,7 +80,9 @@ proc set_kit_parasitics {} {
 # The far write nets are kept from repair, so that they cross the near
 # partitions with no repeater. They are opened to hold repair alone, which
 # puts each hold cell halfway to its load, over the near partition. Those
-# cells are moved beside their station flops before legalization.
+# cells are moved beside their station flops before legalization. The far
+# repeaters stay where they were put, since the net list follows their chain
+# and run T14 found every one of them moved down beside the stations.
 proc repair_hold {margin} {
   global hold_cells hold_buffer_percent
   set far_nets [far_write_nets]
@@ -94,6 +96,7 @@ proc repair_hold {margin} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match {[BH][UB]*} [[$inst getMaster] getName]]} continue
+      if {[string match far_repeater_* [$inst getName]]} continue
       set output [[$inst getFirstOutput] getNet]
       foreach load [$output getITerms] {
         if {[$load getInst] eq $inst} continue
@@ -140,6 +143,7 @@ proc add_far_input_hold_cells {margin} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || ![string match {[BH][UB]*} [[$inst getMaster] getName]]} continue
+        if {[string match far_repeater_* [$inst getName]]} continue
         foreach load [[[$inst getFirstOutput] getNet] getITerms] {
           if {[$load getInst] eq $inst} continue
           lassign [[$load getInst] getLocation] x y
