@@ -270,7 +270,8 @@ $(TOP_BUILD)/vt_swap.hash: $(TOP_BUILD)/eco.odb FORCE
 $(TOP_BUILD)/vt.odb: $(TOP_BUILD)/vt_swap.hash
 	@mkdir -p $(TOP_BUILD)/reports
 	rm -f $@
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/vt_swap.log $(TOP_FLOW)/vt_swap.tcl
+	VT_SWAP_STEP=pick $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/vt_swap_pick.log $(TOP_FLOW)/vt_swap.tcl
+	VT_SWAP_STEP=swap $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/vt_swap.log $(TOP_FLOW)/vt_swap.tcl
 
 # ------------------------------------------------------------------------------
 # Final database and GDS
