@@ -279,6 +279,13 @@ package pte_tb_pkg;
     longint      landed_cycle = -1000;
     bit          ninth_unsure = 1'b0;
 
+    // EPOCH_BASE left the current message without grant-state words
+    bit          abandoned    = 1'b0;
+
+    // Copy of an epoch that EPOCH_BASE replaced: its late grants still count
+    // in the sender's outstanding beats, which the write does not return
+    bit          keeps_outstanding = 1'b0;
+
     // Announcements that met a command on this sender, and those the new
     // context may have queued, taken up by its first grant
     logic [41:0] met_bases[$];
@@ -306,6 +313,7 @@ package pte_tb_pkg;
       grant_offset = 0;
       land_offset  = 0;
       outstanding  = 0;
+      abandoned    = 1'b0;
     endfunction
 
     function int remaining_beats();
@@ -354,6 +362,10 @@ package pte_tb_pkg;
     int     frame_size   [int];
     int     frame_owner  [int];
 
+    // EPOCH_BASE write in progress, with the epochs it replaces
+    bit          epoch_window;
+    logic [7:0]  epoch_before [SENDERS];
+
     // RX frame in progress
     bit          in_frame;
     int          frame_kind;
@@ -380,6 +392,9 @@ package pte_tb_pkg;
     int          pick_run;
     int          tentative_taken;
     int          order_ends;
+    int          late_old_grants;
+    int          abandoned_ended;
+    int          abandoned_then_granted;
     int          grants_per_sender [SENDERS];
 
     function new(int port_number);
@@ -407,6 +422,7 @@ package pte_tb_pkg;
       link_count    = 0;
       in_frame      = 1'b0;
       uncertain     = 1'b0;
+      epoch_window  = 1'b0;
       reconcile_frames.delete();
       first_grant_cycle = -1;
       first_grant_sender = -1;
@@ -430,7 +446,8 @@ package pte_tb_pkg;
     // message. The order check keeps every outstanding count far below 191.
     function bit order_eligible(int s);
       SenderRecord r = sender[s];
-      return r.state == RUNNING && r.lengths.size() > 0 && r.grant_offset < r.lengths[0];
+      return r.state == RUNNING && r.lengths.size() > 0 && !r.abandoned &&
+             r.grant_offset < r.lengths[0];
     endfunction
 
     function int next_eligible(int after);
@@ -486,6 +503,7 @@ package pte_tb_pkg;
     // Epoch change: the old grant side lives on for grants already computed
     function void retire(int s);
       SenderRecord r = sender[s];
+      foreach (ghosts[s][i]) ghosts[s][i].keeps_outstanding = 1'b0;
       if (r.state == RUNNING) begin
         ghosts[s].push_back(r.copy());
         if (ghosts[s].size() > 4) void'(ghosts[s].pop_front());
@@ -609,10 +627,61 @@ package pte_tb_pkg;
       settle_tentative(s);
     endfunction
 
+    // EPOCH_BASE. A sender whose epoch changes finds both grant-state words
+    // stale, so its current message gets no further grant and its outstanding
+    // beats stay counted. Grants computed before the write still leave with
+    // the old epoch. A write of the sender's own epoch changes nothing
+    // (interface specification, sections 5.2 and 6.3).
     function void load_epochs(logic [7:0] value);
       for (int s = 0; s < SENDERS; s++) begin
-        if (sender[s].state == RUNNING) ghosts[s].push_back(sender[s].copy());
-        sender[s].epoch = value;
+        SenderRecord r = sender[s];
+        if (value == r.epoch) continue;
+        if (r.state == RUNNING) begin
+          SenderRecord old = r.copy();
+          old.keeps_outstanding = 1'b1;
+          ghosts[s].push_back(old);
+          if (ghosts[s].size() > 4) void'(ghosts[s].pop_front());
+          if (r.lengths.size() > 0) r.abandoned = 1'b1;
+        end
+        r.epoch = value;
+      end
+    endfunction
+
+    // The scoreboard takes the new epochs when the write starts. A data
+    // header that meets the write could be checked under either epoch, so
+    // the test keeps such headers off the link until the write has ended.
+    function void epoch_base_begin(logic [7:0] value);
+      for (int s = 0; s < SENDERS; s++) epoch_before[s] = sender[s].epoch;
+      epoch_window = 1'b1;
+      load_epochs(value);
+    endfunction
+
+    function void epoch_base_end();
+      epoch_window = 1'b0;
+    endfunction
+
+    // An abandoned message ends once no granted beat of it is outstanding.
+    // Its queue slot is then freed and the next descriptor is loaded under
+    // the new epoch (specification, section 12.5).
+    function void end_abandoned(int s);
+      SenderRecord r = sender[s];
+      if (port == trace_port && (s == trace_sender || trace_sender == SENDERS))
+        $display("TRACE cycle %0d port %0d sender %0d: message base %011h abandoned at grant offset %0d, landed %0d",
+                 cycle, port, s, r.bases[0], r.grant_offset, r.land_offset);
+      void'(r.bases.pop_front());
+      void'(r.lengths.pop_front());
+      r.grant_offset = 0;
+      r.land_offset  = 0;
+      r.abandoned    = 1'b0;
+      r.landed_cycle = cycle;
+      abandoned_ended++;
+    endfunction
+
+    // Called once the old epoch's grants have left and every abandoned
+    // sender has had its pick
+    function void settle_abandoned();
+      for (int s = 0; s < SENDERS; s++) begin
+        if (sender[s].abandoned && sender[s].outstanding == 0) end_abandoned(s);
       end
     endfunction
 
@@ -706,6 +775,11 @@ package pte_tb_pkg;
           $display("TRACE cycle %0d port %0d sender %0d: data header epoch %0d OFFS %0d BEATS %0d, sender epoch %0d state %0d landed %0d outstanding %0d",
                    cycle, port, s, epoch, offset, beats, r.epoch, r.state, r.land_offset,
                    r.outstanding);
+        if (epoch_window && r.state != DISABLED && epoch == epoch_before[s] &&
+            epoch != r.epoch) begin
+          fail($sformatf("bench: %s data header of epoch %0d during an EPOCH_BASE write",
+                         where(s), epoch));
+        end
         if (beat.error || beat.eop || beats == 0 || beats > 64) begin
           protocol_error(s);
         end else if (r.state == DISABLED || epoch != r.epoch) begin
@@ -713,8 +787,9 @@ package pte_tb_pkg;
         end else if (r.pending) begin
           frame_kind = KIND_OPTIONAL;
           frame_base = (r.bases.size() > 0) ? r.bases[0] : '0;
-        end else if (r.state != RUNNING || r.bases.size() == 0 || offset != r.land_offset ||
-                     beats > r.outstanding || offset + beats > r.lengths[0]) begin
+        end else if (r.state != RUNNING || r.bases.size() == 0 || r.abandoned ||
+                     offset != r.land_offset || beats > r.outstanding ||
+                     offset + beats > r.lengths[0]) begin
           protocol_error(s);
         end else begin
           frame_base = r.bases[0];
@@ -792,6 +867,11 @@ package pte_tb_pkg;
         reason = "no message queued";
         return 0;
       end
+      if (r.abandoned) begin
+        reason = $sformatf("message abandoned by EPOCH_BASE with %0d beats outstanding",
+                           r.outstanding);
+        return 0;
+      end
       length = r.lengths[0];
       if (r.grant_offset >= length) begin
         reason = $sformatf("message of %0d beats already fully granted and not landed (landed %0d)",
@@ -834,6 +914,7 @@ package pte_tb_pkg;
       logic [47:0] destination;
       logic [47:0] source;
       string       reason;
+      string       ended;
       bit          matched;
       for (int k = 0; k < 6; k++) begin
         destination[8*(5-k) +: 8] = data[8*k +: 8];
@@ -899,10 +980,18 @@ package pte_tb_pkg;
         sender[s].tentative_bases.delete();
         sender[s].tentative_lengths.delete();
       end
+      // A grant of the new epoch shows that the abandoned message has ended
+      ended = "";
+      if (epoch == sender[s].epoch && sender[s].abandoned && sender[s].outstanding == 0) begin
+        ended = $sformatf("; the message before it was abandoned by EPOCH_BASE at grant offset %0d",
+                          sender[s].grant_offset);
+        end_abandoned(s);
+        abandoned_then_granted++;
+      end
       if (epoch == sender[s].epoch) begin
         if (!check_grant_against(sender[s], s, offset, beats, 1'b0, reason)) begin
-          fail($sformatf("%s: grant epoch %0d OFFS %0d BEATS %0d: %s", where(s), epoch, offset,
-                         beats, reason));
+          fail($sformatf("%s: grant epoch %0d OFFS %0d BEATS %0d: %s%s", where(s), epoch, offset,
+                         beats, reason, ended));
           return 0;
         end
         if (order_check && sender[s].grant_offset >= sender[s].lengths[0]) order_ends++;
@@ -916,6 +1005,14 @@ package pte_tb_pkg;
             fail($sformatf("%s: grant of old epoch %0d OFFS %0d BEATS %0d: %s", where(s), epoch,
                            offset, beats, reason));
             return 0;
+          end
+          if (ghosts[s][i].keeps_outstanding) begin
+            if (!sender[s].abandoned)
+              fail($sformatf("bench: %s grant of epoch %0d after its message was taken as ended",
+                             where(s), epoch));
+            sender[s].outstanding += beats;
+            link_count            += beats;
+            late_old_grants++;
           end
         end
       end

@@ -449,11 +449,12 @@ module pte_top_tb;
       if (value[6:0] >= 1 && value[6:0] <= 64 && value[31:7] == 0)
         models[p].token_size = int'(value[6:0]);
     end
+    if (word == EPOCH_BASE) models[p].epoch_base_begin(value[7:0]);
     reg_write_body(port_address(p, word), value);
     case (word)
       TOKEN_SIZE:         models[p].token_settle_cycle = cycle + 16;
       LINK_LIMIT:         models[p].link_limit = int'(value[15:0]);
-      EPOCH_BASE:         models[p].load_epochs(value[7:0]);
+      EPOCH_BASE:         models[p].epoch_base_end();
       LOCAL_MAC_LOW:      models[p].local_mac[31:0] = value;
       LOCAL_MAC_HIGH:     models[p].local_mac[47:32] = value[15:0];
       REMOTE_PREFIX_LOW:  models[p].remote_prefix[31:0] = value;
