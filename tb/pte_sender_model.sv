@@ -78,6 +78,12 @@ module pte_sender_model #(
     return responses.size();
   endfunction
 
+  function automatic int unheld_responses();
+    int total = 0;
+    foreach (responses[i]) if (!settings[PORT].hold[responses[i].sender]) total++;
+    return total;
+  endfunction
+
   function automatic bit link_idle();
     return current == null && injected.size() == 0 && announces.size() == 0;
   endfunction
@@ -170,6 +176,10 @@ module pte_sender_model #(
 
   function automatic void next_frame();
     int index;
+    if (settings[PORT].pause_frames) begin
+      current = null;
+      return;
+    end
     if (injected.size() > 0 && injected[0].start_cycle <= cycle) begin
       current = injected.pop_front();
     end else if (injected.size() > 0 && injected[0].start_cycle > cycle &&

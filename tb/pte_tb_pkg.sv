@@ -1298,6 +1298,7 @@ package pte_tb_pkg;
     int          empty_percent      = 0;
     bit          hold [SENDERS];
     bit          rx_enable          = 1'b1;
+    bit          pause_frames       = 1'b0;
     bit          toggle_idle        = 1'b1;
     bit          random_controls    = 1'b0;
     int          tx_ready_mode      = 0;

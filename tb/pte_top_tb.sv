@@ -349,6 +349,15 @@ module pte_top_tb;
     endcase
   endfunction
 
+  function automatic int unheld_responses(int p);
+    case (p)
+      0: return u_sender0.unheld_responses();
+      1: return u_sender1.unheld_responses();
+      2: return u_sender2.unheld_responses();
+      default: return u_sender3.unheld_responses();
+    endcase
+  endfunction
+
   function automatic void cancel_announces(int p, logic [63:0] mask);
     case (p)
       0: u_sender0.cancel_announces(mask);
@@ -707,7 +716,8 @@ module pte_top_tb;
     run_service(SERVICE_CHECK_SENDER);
   endtask
 
-  task automatic check_pool();
+  // Beats kept out are those that no return has given back yet
+  task automatic check_pool(int kept_out = 0);
     int waited = 0;
     while (!u_memory.drained() && waited < 400) begin
       wait_cycles(1);
@@ -717,7 +727,7 @@ module pte_top_tb;
     check(u_memory.drained(), $sformatf("memory model still holds beats to credit (%0d due, %0d to credit, %0d held)",
                                         u_memory.drain_due.size(), u_memory.pending_credit,
                                         u_memory.occupancy));
-    reg_expect(SPINE_POOL_FREE, 32'(u_memory.expected_free()), "POOL_FREE");
+    reg_expect(SPINE_POOL_FREE, 32'(u_memory.expected_free() - kept_out), "POOL_FREE");
     reg_expect(SPINE_POOL_STATUS, 32'd0, "POOL_STATUS");
   endtask
 
@@ -3068,6 +3078,189 @@ module pte_top_tb;
   endtask
 
   // ===========================================================================
+  // Epoch: EPOCH_BASE written in mid-message under traffic
+  // ===========================================================================
+
+  logic [63:0] epoch_active   [PORTS];
+  logic [7:0]  epoch_written  [PORTS];
+  int          epoch_data_out = 0;
+  int          epoch_kept     = 0;
+
+  // The value farthest from every epoch of the port, so that no frame in
+  // flight carries it
+  function automatic logic [7:0] distant_epoch(int p);
+    int best          = 0;
+    int best_distance = -1;
+    int nearest;
+    int distance;
+    for (int value = 0; value < 256; value++) begin
+      nearest = 256;
+      for (int s = 0; s < SENDERS; s++) begin
+        distance = (value - int'(models[p].sender[s].epoch)) & 255;
+        if (distance > 128) distance = 256 - distance;
+        if (distance < nearest) nearest = distance;
+      end
+      if (nearest > best_distance) begin
+        best          = value;
+        best_distance = nearest;
+      end
+    end
+    return 8'(best);
+  endfunction
+
+  // Beats that stay out: those of held senders and of abandoned messages
+  function automatic int beats_kept_out(int p, logic [63:0] held);
+    int total = 0;
+    for (int s = 0; s < SENDERS; s++) begin
+      if (held[s] || models[p].sender[s].abandoned) total += models[p].sender[s].outstanding;
+    end
+    return total;
+  endfunction
+
+  // Every answer but the held ones sent, and every beat that can land landed
+  task automatic wait_data_landed(int p, logic [63:0] held);
+    int waited = 0;
+    while ((models[p].link_count != beats_kept_out(p, held) || unheld_responses(p) > 0 ||
+            models[p].in_frame) && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    check(models[p].link_count == beats_kept_out(p, held) && unheld_responses(p) == 0,
+          $sformatf("bench: port %0d link count %0d after %0d cycles, %0d beats kept out, %0d answers waiting",
+                    p, models[p].link_count, waited, beats_kept_out(p, held),
+                    unheld_responses(p)));
+  endtask
+
+  localparam int EPOCH_PICKS_STOPPED = 0;
+  localparam int EPOCH_PICKS_RUNNING = 1;
+  localparam int EPOCH_REPEATED      = 2;
+
+  // One EPOCH_BASE write on port p. Picks stop until the data of every
+  // sender but three has landed. They stay stopped across a write of a new
+  // value, or resume one register write ahead of it so that the write meets
+  // picks and grants in flight. A repeated value leaves every sender that
+  // holds it running. No frame starts on the port's link during the write.
+  task automatic epoch_write_mid_message(int p, int mode, bit reinitialize);
+    PortModel    m        = models[p];
+    logic [63:0] held     = '0;
+    logic [63:0] data_out = '0;
+    logic [7:0]  value;
+    int          limit    = m.link_limit;
+    int          waited;
+    int          s;
+
+    // Three senders in mid-message keep their data out
+    for (int i = 0; i < 40 && $countones(held) < 3; i++) begin
+      s = random_range(0, SENDERS - 1);
+      if (epoch_active[p][s] && m.sender[s].lengths.size() > 0 && !m.sender[s].abandoned) begin
+        held[s] = 1'b1;
+        settings[p].hold[s] = 1'b1;
+      end
+    end
+
+    // Data of the other senders lands
+    port_write(p, LINK_LIMIT, 32'd0);
+    wait_cycles(20);
+    wait_data_landed(p, held);
+
+    // Link quiet across the write
+    settings[p].pause_frames = 1'b1;
+    wait_cycles(1);
+    waited = 0;
+    while (m.in_frame && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(40);
+    if (mode != EPOCH_PICKS_STOPPED) port_write(p, LINK_LIMIT, 32'(limit));
+    if (mode == EPOCH_REPEATED) begin
+      value = epoch_written[p];
+      for (s = 0; s < SENDERS; s++) begin
+        if (m.sender[s].epoch == value && m.sender[s].lengths.size() > 0 &&
+            !m.sender[s].abandoned) epoch_kept++;
+      end
+    end else begin
+      value = distant_epoch(p);
+    end
+    epoch_written[p] = value;
+    port_write(p, EPOCH_BASE, {24'd0, value});
+    settings[p].pause_frames = 1'b0;
+    if (mode == EPOCH_PICKS_STOPPED) port_write(p, LINK_LIMIT, 32'(limit));
+
+    // Abandoned messages whose data has landed end, and the next ones start
+    wait_cycles(400);
+    settings[p].generate_announces = 1'b0;
+    port_write(p, LINK_LIMIT, 32'd0);
+    wait_cycles(20);
+    wait_data_landed(p, held);
+    wait_cycles(20);
+    m.settle_abandoned();
+    for (s = 0; s < SENDERS; s++) begin
+      if (epoch_active[p][s]) check_sender(p, s);
+      if (m.sender[s].abandoned) data_out[s] = 1'b1;
+    end
+    check_counters(p);
+    epoch_data_out += $countones(data_out);
+
+    // Held data of the old epoch is stale
+    for (s = 0; s < SENDERS; s++) settings[p].hold[s] = 1'b0;
+    settings[p].generate_announces = 1'b1;
+    port_write(p, LINK_LIMIT, 32'(limit));
+    if (reinitialize && data_out != '0) command(p, data_out, data_out, '0);
+  endtask
+
+  task automatic test_epoch();
+    logic [63:0] mask;
+    int          outstanding;
+    int          late_grants = 0;
+    int          ended       = 0;
+    int          granted     = 0;
+    watchdog_cycles   = 60000;
+    u_memory.capacity = 12288;
+    start_up();
+
+    // Twenty-four senders on each port, mixed weights and chunk sizes
+    for (int p = 0; p < PORTS; p++) begin
+      mask = '0;
+      while ($countones(mask) < 24) mask[random_range(0, SENDERS - 1)] = 1'b1;
+      epoch_active[p] = mask;
+      port_write(p, EPOCH_BASE, 32'(random_range(0, 255)));
+      port_write(p, TOKEN_SIZE, 32'(random_range(4, 16)));
+      port_write(p, LINK_LIMIT, 32'd2048);
+      for (int k = 0; k < 8; k++) port_write(p, WEIGHT_BASE + k, random32() & 32'h3333_3333);
+      add_senders(p, mask);
+      start_traffic(p, mask, 100, 600, 2, 2000, 20, 60);
+    end
+    wait_cycles(600);
+
+    // Each port in turn while the others carry traffic
+    for (int p = 0; p < PORTS; p++) epoch_write_mid_message(p, EPOCH_PICKS_STOPPED, 1'b1);
+    for (int p = 0; p < PORTS; p++) epoch_write_mid_message(p, EPOCH_PICKS_RUNNING, 1'b1);
+    for (int p = 0; p < PORTS; p++) epoch_write_mid_message(p, EPOCH_REPEATED, 1'b0);
+
+    // The pool keeps the abandoned beats until a drop returns them
+    wait_quiet(8000, 1'b0);
+    outstanding = 0;
+    for (int p = 0; p < PORTS; p++) outstanding += models[p].link_count;
+    check_pool(outstanding);
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p);
+      late_grants += models[p].late_old_grants;
+      ended       += models[p].abandoned_ended;
+      granted     += models[p].abandoned_then_granted;
+      command(p, epoch_active[p], '0, '0);
+    end
+    wait_quiet(4000);
+    for (int p = 0; p < PORTS; p++) check_counters(p);
+    check_pool();
+
+    $display("epoch: %0d abandoned messages ended with their data landed (%0d followed by a grant of the next), %0d kept their data out, %0d grants of the old epoch left after the write, %0d messages ran on under a repeated value, %0d beats kept from the pool",
+             ended, granted, epoch_data_out, late_grants, epoch_kept, outstanding);
+    check(ended > 0 && granted > 0 && epoch_data_out > 0 && late_grants > 0 && epoch_kept > 0,
+          "bench: the writes did not meet every case");
+  endtask
+
+  // ===========================================================================
   // Random mix
   // ===========================================================================
 
@@ -3186,6 +3379,7 @@ module pte_top_tb;
       "idle":         test_idle();
       "ordering":     test_ordering();
       "random":       test_random();
+      "epoch":        test_epoch();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s done after %0d cycles", test_name, cycle);
