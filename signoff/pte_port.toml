@@ -33,6 +33,23 @@ name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Testbench
+# ------------------------------------------------------------------------------
+
+# The design description holds twelve runs, the most that sign-off takes
+# there, so the run that writes EPOCH_BASE in mid-message stands here as a
+# further bench of the same top, with the rest of the RTL ahead of it.
+# Sign-off runs it in the coverage and mutant checks only.
+[[extra_bench]]
+top      = "pte_top_tb"
+files    = ["rtl/pte_sync.sv", "rtl/pte_reset_sync.sv", "rtl/pte_occupancy_pool.sv",
+            "rtl/pte_noc_station.sv", "rtl/pte_ahb_target.sv", "rtl/pte_register_crossing.sv",
+            "rtl/pte_register_router.sv", "rtl/pte_reset_control.sv", "rtl/pte_top.sv",
+            "tb/pte_tb_pkg.sv", "tb/pte_sender_model.sv", "tb/pte_noc_model.sv",
+            "tb/pte_memory_model.sv", "tb/pte_ahb_master.sv", "tb/pte_top_tb.sv"]
+plusargs = ["+test=epoch"]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

@@ -46,6 +46,20 @@ name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Testbench
+# ------------------------------------------------------------------------------
+
+# The design description holds twelve runs, the most that sign-off takes
+# there, so the run that writes EPOCH_BASE in mid-message stands here as a
+# further bench of the same top.
+# Sign-off runs it in the coverage and mutant checks only.
+[[extra_bench]]
+top      = "pte_top_tb"
+files    = ["tb/pte_tb_pkg.sv", "tb/pte_sender_model.sv", "tb/pte_noc_model.sv",
+            "tb/pte_memory_model.sv", "tb/pte_ahb_master.sv", "tb/pte_top_tb.sv"]
+plusargs = ["+test=epoch"]
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
