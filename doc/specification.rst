@@ -820,7 +820,33 @@ ordering          A, B, A picks in three cycles, one-chunk messages of one sende
                   from 1 to 64 before the first pick of a short message, and lowered from 64
                   to 3 in each cycle around a message's first picks
 random            random traffic, settings, commands and faults on every port
+epoch             ``EPOCH_BASE`` written in mid-message on each port in turn while the other
+                  ports carry traffic, three times a port: with picks stopped and the data of
+                  all but three held senders landed, with picks and grants in flight, and
+                  with the value that the port already holds, then the held data of the old
+                  epoch and the pool with the abandoned beats still out
 ================  ============================================================================
+
+The first twelve runs stand in the design descriptions, which sign-off
+limits to twelve runs. The epoch run stands in both sign-off
+configurations as a further bench of the same top. Sign-off runs it in its
+coverage and mutant checks but not in its bench check, and leaves it out
+at a release.
+
+An ``EPOCH_BASE`` write that changes a RUNNING sender's epoch leaves both
+of its grant-state words stale (interface specification, sections 5.2 and
+6.3), and the testbench expects the following of that sender.
+
+* No grant of its current message is sent under the new epoch. Grants
+  computed before the write leave with the old epoch, and their beats count
+  in its outstanding beats.
+* Its outstanding beats and the port's link count stay as they are, and the
+  pool does not get them back. Data of the old epoch is stale.
+* Once none of its granted beats is out, the message ends, its queue slot is
+  freed and the next descriptor is loaded under the new epoch (section 12.5).
+  While beats are out, the message stays until a drop or halt returns them.
+
+A write of the value that a sender already holds changes nothing for it.
 
 ``make model`` runs the Murphi models of the protocol (one of the messages,
 and one of the grant pipeline cycle by cycle) outside CI. Their results and
