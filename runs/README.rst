@@ -71,6 +71,8 @@ P20  pte_port  8065775         sign-off      +7.6      0            +7.4     0  
                                PASS
 T13  pte_top   e2db345, P15    electrical    0.0       0            +7.1     0         0      not kept    T-N
                 views           and slack
+T14  pte_top   8065775, P20    sign-off      0.0       0            +6.8     0         0      77,161      T-O
+                views           without lvs
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -109,4 +111,5 @@ T-L     ``pte_top_route_hold.rst``
 T-M     ``pte_top_eco_hold.rst``
 P-L     ``pte_port_route_announce.rst``
 T-N     ``pte_top_route_far_repeaters.rst``
+T-O     ``pte_top_route_p20_views.rst``
 ======  =========================================

@@ -77,10 +77,14 @@ remaining misses (190 of 220 in the flow's report), up to 422 ps::
     far_repeater_493/A                    320.00  421.78 -101.78 (VIOLATED)
     far_repeater_495/A                    320.00  419.45  -99.45 (VIOLATED)
 
-The net from the far partition's pin to its repeater runs along the
-channel and half the strip, up to about 150 um, as long as the part after
-the repeater. A repeater at the top of the strip and one at its middle,
-or one in the channel at the strip's end, are the next change to try.
+The net from the far partition's pin to its repeater was read at the time
+as running along the channel and half the strip, up to about 150 um. That
+reading was wrong. The final database of T13, read again after run T14,
+has 504 of its 505 repeaters between y = 15 and 35 um, beside the stations,
+and only one level with the near partition's middle. The hold stage's
+loops that move the hold cells of the far write nets beside their loads
+also moved the repeaters, so the net before each repeater ran the whole
+strip. Run T14 and commit 52b8c10 give the cause and the fix.
 
 4. Not checked
 ==============

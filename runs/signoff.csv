@@ -20,16 +20,25 @@ pte_port,setup_slack_ns,0.0076
 pte_port,synth_cells,57431
 pte_port,timed_endpoints,40092
 pte_port,wire_length_um,496259
-pte_top,cell_area_um2,4355.26
-pte_top,core_area_um2,95521.3
-pte_top,die_area_um2,96861.1
+pte_top,bench_data_latency_cycles,6
+pte_top,bench_grant_latency_cycles,8
+pte_top,bench_grant_rate_pct,100
+pte_top,bench_idle_end_ns,5862.4
+pte_top,bench_idle_start_ns,2923.4
+pte_top,bench_landed_gbps,427
+pte_top,bench_load_end_ns,4260.7
+pte_top,bench_load_start_ns,1320.7
+pte_top,bench_occupancy_latency_cycles,3
+pte_top,cell_area_um2,4328.66
+pte_top,core_area_um2,95820.9
+pte_top,die_area_um2,97163
 pte_top,excepted_endpoints,188
 pte_top,exceptions,10
-pte_top,hold_slack_ns,0.006153
+pte_top,hold_slack_ns,0.006833
 pte_top,max_delays_ns,1.176
 pte_top,period_ns,1.176
-pte_top,power_mw,192.226
+pte_top,power_mw,192.375
 pte_top,setup_slack_ns,0
 pte_top,synth_cells,15336
 pte_top,timed_endpoints,32111
-pte_top,wire_length_um,444393
+pte_top,wire_length_um,457588
