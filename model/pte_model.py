@@ -177,6 +177,7 @@ def data_frame(sender: int, epoch: int, offset: int, beats: int,
 class Message:
     base: int
     length: int
+    epoch: int
     grant_offset: int = 0
     expected_offset: int = 0
 
@@ -201,7 +202,12 @@ class Sender:
     def load_next(self) -> None:
         if self.message is None and self.queue:
             head = self.queue[0]
-            self.message = Message(base=head.base, length=head.length)
+            self.message = Message(base=head.base, length=head.length, epoch=self.epoch)
+
+    def end_message(self) -> None:
+        self.queue.popleft()
+        self.message = None
+        self.load_next()
 
 
 # ==============================================================================
@@ -583,9 +589,7 @@ class Port:
             landed += 1
 
         if message.expected_offset == message.length and landed == beats:
-            context.queue.popleft()
-            context.message = None
-            context.load_next()
+            context.end_message()
         return DataResult("landed", landed)
 
     def receive_data(self, sender: int, epoch: int, offset: int, beats: int,
