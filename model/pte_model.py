@@ -415,6 +415,14 @@ class Port:
         for context in self.senders:
             context.epoch = self.epoch_base
 
+            # A message of the old epoch gets no further grant. It ends here if
+            # none of its granted beats is out, and otherwise stays until a drop
+            # or halt, because its old-epoch data is now stale.
+            message = context.message
+            if (message is not None and message.epoch != context.epoch
+                    and context.outstanding == 0):
+                context.end_message()
+
     # --------------------------------------------------------------------------
     # Grant scheduling
     # --------------------------------------------------------------------------
@@ -427,6 +435,7 @@ class Port:
         message = context.message
         return (context.state == State.RUNNING
                 and message is not None
+                and message.epoch == context.epoch
                 and message.grant_offset < message.length
                 and self.committed(context) <= OUTSTANDING_FOR_PICK)
 
@@ -563,6 +572,7 @@ class Port:
 
         # Protocol error
         if (context.state != State.RUNNING or message is None
+                or message.epoch != context.epoch
                 or offset != message.expected_offset
                 or beats > context.outstanding
                 or offset + beats > message.length):
