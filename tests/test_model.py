@@ -264,6 +264,140 @@ def test_error_of_disabled_sender_only_counts():
 
 
 # ==============================================================================
+# EPOCH_BASE in mid-message (abandoned message, own value, returns)
+# ==============================================================================
+
+def sender_in_mid_message():
+    engine, port = port_with(0)
+    port.announce(0, 0x1000, 200)
+    port.announce(0, 0x2000, 10)
+    first = port.grant()
+    assert (first.epoch, first.offset, first.beats) == (1, 0, 64)
+    return engine, port, first
+
+
+def test_epoch_base_stops_grants_of_current_message():
+    engine, port, first = sender_in_mid_message()
+    port.write(0x03, 0x80)
+    assert port.grant() is None
+    assert (port.senders[0].outstanding, port.link_count) == (64, 64)
+    assert engine.pool.free == FREE_BEATS - 64
+
+    assert port.answer(first).outcome == "stale"
+    assert port.counters["STALE_COUNT"] == 64
+    assert port.grant() is None
+    assert (port.senders[0].outstanding, port.link_count) == (64, 64)
+    assert engine.pool.free == FREE_BEATS - 64
+
+
+@pytest.mark.parametrize("event", ["drop", "error"])
+def test_abandoned_message_stays_until_drop_or_halt(event):
+    engine, port, first = sender_in_mid_message()
+    port.write(0x03, 0x80)
+    port.answer(first)
+    assert port.grant() is None
+    assert port.senders[0].state == State.RUNNING
+    assert len(port.senders[0].queue) == 2
+
+    apply_event(port, event, 0)
+    assert len(port.senders[0].queue) == 0
+    assert (port.link_count, engine.pool.free) == (0, FREE_BEATS)
+
+
+def test_epoch_base_after_landing_starts_next_message():
+    engine, port, first = sender_in_mid_message()
+    assert port.answer(first).outcome == "landed"
+    port.write(0x03, 0x80)
+    context = port.senders[0]
+    assert len(context.queue) == 1
+    assert (context.message.base, context.message.length) == (0x2000, 10)
+
+    grant = port.grant()
+    assert (grant.epoch, grant.offset, grant.beats) == (0x80, 0, 10)
+    assert port.answer(grant).outcome == "landed"
+    assert port.writes[-1].address == (0x2000 + 9) * 64
+    assert len(context.queue) == 0
+    assert engine.pool.free == FREE_BEATS - 74
+
+
+def test_epoch_base_ends_message_not_yet_granted():
+    _, port = port_with(0)
+    port.announce(0, 0x1000, 200)
+    port.announce(0, 0x2000, 10)
+    port.write(0x03, 0x80)
+    assert len(port.senders[0].queue) == 1
+    grant = port.grant()
+    assert (grant.epoch, grant.offset, grant.beats) == (0x80, 0, 10)
+
+
+def test_pick_in_flight_at_epoch_base_returns_debit_and_message_ends():
+    engine, port = port_with(0)
+    port.announce(0, 0x1000, 200)
+    port.announce(0, 0x2000, 10)
+    assert port.pick() is not None
+    port.write(0x03, 0x80)
+    assert port.compute() is None
+    assert engine.pool.free == FREE_BEATS
+    assert port.counters["GRANT_COUNT"] == 0
+
+    grant = port.grant()
+    assert (grant.epoch, grant.offset, grant.beats) == (0x80, 0, 10)
+
+
+def test_new_epoch_data_of_abandoned_message_is_protocol_error():
+    engine, port, _ = sender_in_mid_message()
+    port.write(0x03, 0x80)
+    assert port.receive_data(0, 0x80, 0, 64).outcome == "error"
+    assert port.senders[0].state == State.HALTED
+    assert port.writes == []
+    assert port.counters["ERROR_COUNT"] == 1
+    assert (port.link_count, engine.pool.free) == (0, FREE_BEATS)
+
+
+def test_epoch_base_of_own_value_changes_nothing():
+    engine, port = port_with(0, 1)
+    port.command(drop=0b10, add=0b10)
+    assert [port.senders[s].epoch for s in (0, 1)] == [1, 3]
+    for s in (0, 1):
+        port.announce(s, 0x1000 * (s + 1), 128)
+    land_all(port, [port.grant(), port.grant()])
+
+    assert engine.write(0x800 + 4 * 0x03, 1) == "OKAY"
+    later = drain(port)
+    assert [(g.sender, g.epoch, g.offset) for g in later] == [(0, 1, 64)]
+    land_all(port, later)
+    assert [len(port.senders[s].queue) for s in (0, 1)] == [0, 0]
+    assert (port.link_count, engine.pool.free) == (0, FREE_BEATS - 192)
+
+
+def test_counts_return_after_epoch_base_in_mid_message():
+    engine, port = port_with()
+    rng = random.Random(17)
+    in_flight = []
+    for _ in range(400):
+        sender = rng.randrange(4)
+        action = rng.randrange(6)
+        if action == 0:
+            port.write(0x03, rng.randrange(256))
+        elif action == 1:
+            port.command(drop=1 << sender, add=1 << sender)
+        elif action == 2:
+            port.announce(sender, rng.randrange(1 << 20), rng.randrange(1, 300))
+        elif action in (3, 4):
+            grant = port.grant()
+            if grant:
+                in_flight.append(grant)
+        elif in_flight:
+            port.answer(in_flight.pop(rng.randrange(len(in_flight))))
+    port.command(drop=0xF)
+    for grant in in_flight:
+        assert port.answer(grant).outcome == "stale"
+    landed = port.counters["LANDED_COUNT"]
+    assert port.link_count == 0
+    assert engine.pool.free == FREE_BEATS - landed
+
+
+# ==============================================================================
 # Returns of beats (stale data, drop, halt, stale grants)
 # ==============================================================================
 
