@@ -387,6 +387,17 @@ The epoch at the pick travels with the grant, the grant frame and the data
 frame that answers it. A grant, debit, error or data frame whose epoch is
 not the sender's current epoch is stale.
 
+A RUNNING sender whose epoch such a write changes gets no further grant for
+its current message. Grants picked before the write still leave with the
+old epoch and count as outstanding. The outstanding beats, the link count
+and the pool keep what the message took, since data of the old epoch is
+stale and lands nothing. If none of the message's granted beats is
+outstanding, the message ends, frees its queue slot, and the next
+descriptor starts at offset 0 under the new epoch. Otherwise the message
+stays until a drop or halt ends it and returns its beats as in section
+7.2. Writing the value that a sender already holds changes nothing. No
+cycle is fixed for the end of such a message.
+
 6.4 Announcements, hints and errors
 -----------------------------------
 
