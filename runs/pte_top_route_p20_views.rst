@@ -147,6 +147,11 @@ check pass, and flat timing fails on hold alone::
     shift  SS     all              4282.7     -32.0  u_reset_control/u_core_sync/first_stage$_DFF_PN0_/RESETN
     shift  FF     all              4505.6     -20.8  u_reset_control/u_core_sync/first_stage$_DFF_PN0_/RESETN
 
+The idle-power check finds 43.7% of full load (43.86 mW against
+100.49 mW at TT, against 43.3% on P15 and T12)::
+
+    idle standard-cell power is 43.7% of full load (at most 15%)
+
 The floor targets check passes utilization (52.8%), SLVT share (4.3% and
 2.5%) and the summed VSS drop (2.82%), and fails the summed VDD drop::
 
