@@ -25,6 +25,23 @@ file mkdir $report_dir
 if {![grt::have_routes]} { error "detail_route: $route_in holds no global routes" }
 
 # ------------------------------------------------------------------------------
+# Clock nets at the ports
+# ------------------------------------------------------------------------------
+
+# The tree builder gives a clock's root net its double-spacing rule, which
+# the pin itself cannot keep, since the pins stand at the minimum M7 pitch.
+# The first detailed routes of runs T14 and T15 ended on two spacing
+# markers each between hclk and its neighbouring pins, so the nets that a
+# clock port drives route at the default rule.
+foreach port {clk hclk} {
+  set net [[$block findBTerm $port] getNet]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    puts "detail_route: [$net getName] leaves rule [[$net getNonDefaultRule] getName]"
+    $net setNonDefaultRule NULL
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 

@@ -59,23 +59,6 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 if {$missing} { error "eco_hold_place: $missing listed endpoints not found in grt_hold.odb" }
 
-# ------------------------------------------------------------------------------
-# Clock nets at the ports
-# ------------------------------------------------------------------------------
-
-# The tree builder gives a clock's root net its double-spacing rule, which
-# the pin itself cannot keep, since the pins stand at the minimum M7 pitch.
-# The first detailed route of run T14 ended on two spacing markers between
-# hclk and its neighbouring pins, so the nets that a clock port drives route
-# at the default rule.
-foreach port {clk hclk} {
-  set net [[$block findBTerm $port] getNet]
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    puts "eco_hold_place: [$net getName] leaves rule [[$net getNonDefaultRule] getName]"
-    $net setNonDefaultRule NULL
-  }
-}
-
 global_connect
 legalize eco_hold
 tee -variable incremental_log [list global_route -end_incremental -verbose \
