@@ -73,6 +73,8 @@ T13  pte_top   e2db345, P15    electrical    0.0       0            +7.1     0  
                 views           and slack
 T14  pte_top   8065775, P20    sign-off      0.0       0            +6.8     0         0      77,161      T-O
                 views           without lvs
+T15  pte_top   8065775, P20    electrical    0.0       0            +7.1     0         0      not kept    T-P
+                views           and slack
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -112,4 +114,5 @@ T-M     ``pte_top_eco_hold.rst``
 P-L     ``pte_port_route_announce.rst``
 T-N     ``pte_top_route_far_repeaters.rst``
 T-O     ``pte_top_route_p20_views.rst``
+T-P     ``pte_top_route_repeaters_kept.rst``
 ======  =========================================
