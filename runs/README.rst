@@ -73,8 +73,8 @@ T13  pte_top   e2db345, P15    electrical    0.0       0            +7.1     0  
                 views           and slack
 T14  pte_top   8065775, P20    sign-off      0.0       0            +6.8     0         0      77,161      T-O
                 views           without lvs
-T15  pte_top   8065775, P20    electrical    0.0       0            +7.1     0         0      not kept    T-P
-                views           and slack
+T15  pte_top   8065775, P20    sign-off      0.0       0            +7.1     0         0      77,202      T-P
+                views           without lvs
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
