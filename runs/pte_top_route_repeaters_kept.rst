@@ -111,7 +111,8 @@ T15 was not read in a session.
 T15 ran in a separate work tree with the testbench and sign-off
 configurations of commit 52b8c10, before the epoch run joined them. Sign-off
 left out lvs ('tool:'). On T15 scan shift passes all 8 chains at the
-top, the layout match passes, and the floor
+top, the layout match passes, idle power is 43.1% of full load (43.87 mW
+against 101.88 mW at TT), and the floor
 targets give the same figures as on T14 but an SLVT share of 2.3% at the
 top. All timing, IR and power figures rest on the
 typical-only SRAM views and are estimates.
