@@ -4,7 +4,7 @@
 
 TOP_BUILD           := build/pte_top
 TOP_FLOW            := flow/pte_top
-TOP_THREADS         := 4
+TOP_THREADS         := 8
 TOP_CORNERS         := SS TT FF
 TOP_OPENROAD        := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 TOP_OPENROAD_PYTHON := openroad -python -no_splash -threads $(TOP_THREADS) -exit

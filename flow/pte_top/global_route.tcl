@@ -106,8 +106,11 @@ foreach corner $repair_corners {
   dict set before $corner [list [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
+# Sign-off's extracted slews on long spine nets ran up to 14% over the
+# global-route estimate (pool returns on M3, run T15), so repair works to a
+# 20% margin.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 legalize global_route
 global_route -end_incremental
 

@@ -38,8 +38,25 @@ lassign $m5_strap_um width spacing pitch offset
 add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 
-lassign $m7_strap_um width pitch
-add_pdn_stripe -grid core -layer M7 -width $width -spacing 0.544 -pitch $pitch -offset 2.16
+# The M7 pitch is fitted to the distance between the two columns' partition
+# centres, and a VDD and VSS pair sits on each centre. The mirrored east
+# copies then meet the same straps as the west ones, where the 10.8 um pitch
+# gave them one strap fewer and none near their centre, at which the static
+# analysis draws each partition's current (2.50% against 1.74%, run T15).
+lassign $m7_strap_um width nominal_pitch
+set centres {}
+foreach {name column level orient} $partition_places {
+  if {$level ne "near"} continue
+  set box [[$block findInst $name] getBBox]
+  dict set centres $column [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+}
+set span   [expr {[dict get $centres east] - [dict get $centres west]}]
+set pitch  [expr {$span / round($span / $nominal_pitch)}]
+set pair   [expr {($width + $m7_strap_spacing_um) / 2.0}]
+set core_x [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
+set offset [expr {fmod([dict get $centres west] - $core_x - $pair, $pitch)}]
+puts [format "pdn: M7 strap pitch %.4f um, offset %.4f um" $pitch $offset]
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $m7_strap_spacing_um -pitch $pitch -offset $offset
 lassign $m8_strap_um width pitch
 add_pdn_stripe -grid core -layer M8 -width $width -spacing 1.6 -pitch $pitch -offset 4.32
 lassign $m9_strap_um width pitch

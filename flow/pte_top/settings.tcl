@@ -4,7 +4,7 @@
 
 set design_name        pte_top
 set partition_master   pte_port
-set thread_count       4
+set thread_count       8
 set build_dir          build/pte_top
 set flow_dir           flow/pte_top
 set func_sdc           constraints/pte_top.func.sdc
@@ -113,6 +113,7 @@ set cut_pitch_m6_m7     {0.34 0.08}
 set cut_pitch_m8_m9     0.114
 set m5_strap_um         {0.12  0.072 2.16 1.50}
 set m7_strap_um         {0.544 10.8}
+set m7_strap_spacing_um 0.544
 set m8_strap_um         {1.6   7.2}
 set m9_strap_um         {1.6   7.2}
 set bump_pitch_um       40
