@@ -214,9 +214,10 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 
 # The default hold ECO (TOP_ECO=hold) lists the endpoints of the extracted
 # routed top under the hold margin, gives each a hold cell on the database
-# that the detailed route started from, and routes that database again. Its
-# guides are the first route's everywhere but at the new cells, so the far
-# write nets keep their guides (run T12). TOP_ECO=repair runs two functional
+# that the detailed route started from, and routes that database again.
+# Nets whose extracted slew passes the ECO's limit get a buffer there too.
+# Its guides are the first route's everywhere but at the new cells, so the
+# far write nets keep their guides (run T12). TOP_ECO=repair runs two functional
 # rounds and one shift round of repair, each of which routes the top again
 # from a fresh global route, TOP_ECO=func the first of those alone, and
 # TOP_ECO=none passes the routed database on. One functional round took hold
@@ -242,8 +243,10 @@ ifeq ($(TOP_ECO),repair)
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_shift.log $(TOP_FLOW)/eco.tcl
 else ifeq ($(TOP_ECO),hold)
 	ECO_IN=$(TOP_BUILD)/routed.odb ECO_LIST=$(TOP_BUILD)/eco_hold_endpoints.txt \
+	  ECO_SLEW_LIST=$(TOP_BUILD)/eco_slew_nets.txt \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_hold_pick.log $(TOP_FLOW)/eco_hold_pick.tcl
-	ECO_LIST=$(TOP_BUILD)/eco_hold_endpoints.txt ECO_OUT=$(TOP_BUILD)/grt_eco.odb \
+	ECO_LIST=$(TOP_BUILD)/eco_hold_endpoints.txt ECO_SLEW_LIST=$(TOP_BUILD)/eco_slew_nets.txt \
+	  ECO_OUT=$(TOP_BUILD)/grt_eco.odb \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_hold_place.log $(TOP_FLOW)/eco_hold_place.tcl
 	DETAIL_ROUTE_IN=$(TOP_BUILD)/grt_eco.odb DETAIL_ROUTE_OUT=$@ DETAIL_ROUTE_TAG=eco_route \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_route.log $(TOP_FLOW)/detail_route.tcl

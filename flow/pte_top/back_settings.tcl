@@ -91,6 +91,15 @@ set route_adjustments {
 # Repeater of a far write net that goes round its near partition
 set far_repeater_cell   BUFx4_ASAP7_75t_L
 
+# Slew that the ECO allows at a load on the extracted routed top, 10% under
+# the kit's 320 ps. The partition's views give their inputs no limit, but
+# the cells behind them have the kit's. A net over it gets a buffer ahead
+# of all its loads, where its far write M7 run ends above the south strip
+# or halfway from its driver to its loads.
+set eco_slew_limit_ps   288
+set eco_slew_buffer     BUFx4_ASAP7_75t_L
+set eco_slew_setup_ps   30
+
 # Overflow that the router's extra rounds have not removed by then stays,
 # and the stage stops on it with the congestion report and map.
 set route_congestion_iterations 15

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_hold_pick.tcl              Hold endpoints of the routed top
+# eco_hold_pick.tcl              Hold endpoints and slow nets of the routed top
 # ==============================================================================
 
 source flow/pte_top/settings.tcl
@@ -69,3 +69,85 @@ puts $handle [format "%-28s %10d" "endpoints picked" $picked]
 puts $handle [format "%-28s %10d" "endpoints without room" $no_room]
 close $handle
 puts "eco_hold_pick: $picked endpoints under $hold_margin_ps ps picked, $no_room without setup room"
+
+# ------------------------------------------------------------------------------
+# Nets over the slew limit
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set far_names {}
+foreach net [far_write_nets] { dict set far_names [string map {\\ {}} [$net getName]] 1 }
+set south_top [expr {1e9}]
+foreach {name column level orient} $partition_places {
+  set box [[$block findInst $name] getBBox]
+  set south_top [expr {min($south_top, [$box yMin] / double($dbu) - $keep_out_um - 1.0)}]
+}
+
+proc pin_point {pin} {
+  global dbu
+  if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+    set box [[lindex [[sta::sta_to_db_port $pin] getBPins] 0] getBBox]
+  } else {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set slow      0
+set no_setup  0
+set handle [open $::env(ECO_SLEW_LIST) w]
+foreach net [get_nets *] {
+  if {[[sta::sta_to_db_net $net] getSigType] in {CLOCK POWER GROUND}} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  if {![llength $loads]} continue
+  set worst 0.0
+  set worst_pin ""
+  foreach load $loads {
+    set slew [get_property $load slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $load
+    }
+  }
+  if {$worst <= $eco_slew_limit_ps} continue
+
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {![llength $drivers]} { set drivers [get_ports -quiet -of_objects $net -filter "direction==input"] }
+  if {[llength $drivers] != 1} { error "eco_hold_pick: [get_full_name $net] has [llength $drivers] drivers" }
+  set setup 1e9
+  foreach load $loads { set setup [expr {min($setup, [get_property $load slack_max])}] }
+  if {$setup < $eco_slew_setup_ps} {
+    incr no_setup
+    puts "eco_hold_pick: [get_full_name $net] left, slew [format %.1f $worst] ps with setup [format %.1f $setup] ps"
+    continue
+  }
+
+  # Far write nets get the buffer where their M7 run ends, others halfway
+  lassign [pin_point $drivers] dx dy
+  set lx 0.0
+  set ly 0.0
+  foreach load $loads {
+    lassign [pin_point $load] x y
+    set lx [expr {$lx + $x / [llength $loads]}]
+    set ly [expr {$ly + $y / [llength $loads]}]
+  }
+  if {[dict exists $far_names [get_full_name $net]]} {
+    set x $dx
+    set y [expr {min($south_top, $dy)}]
+    set kind far
+  } else {
+    set x [expr {($dx + $lx) / 2}]
+    set y [expr {($dy + $ly) / 2}]
+    set kind spine
+  }
+  puts $handle [format "%-56s %9.3f %9.3f %-6s %8.1f" [get_full_name $worst_pin] $x $y $kind $worst]
+  incr slow
+}
+close $handle
+
+set handle [open $report_dir/eco_hold_pick.txt a]
+puts $handle [format "%-28s %10d" "nets over slew limit" $slow]
+puts $handle [format "%-28s %10d" "of those without setup room" $no_setup]
+close $handle
+puts "eco_hold_pick: $slow nets over $eco_slew_limit_ps ps of slew listed, $no_setup without setup room"

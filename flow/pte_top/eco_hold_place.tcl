@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_hold_place.tcl             Hold cells ahead of the detailed route
+# eco_hold_place.tcl             Hold cells and slew buffers ahead of the route
 # ==============================================================================
 
 source flow/pte_top/settings.tcl
@@ -20,14 +20,13 @@ set report_dir $build_dir/reports
 if {![grt::have_routes]} { error "eco_hold_place: grt_hold.odb holds no global routes" }
 
 # ------------------------------------------------------------------------------
-# Hold cells
+# Incremental global route
 # ------------------------------------------------------------------------------
 
-# The endpoints come from the extracted routed top. Each gets its cell on
-# the database that the detailed route started from, and only the nets of
-# the new cells and their neighbours are routed globally again, so that
+# The endpoints and nets come from the extracted routed top. Each cell goes
+# into the database that the detailed route started from, and only the nets
+# of the new cells and their neighbours are routed globally again, so that
 # the second detailed route follows the first one's guides everywhere else.
-# A failing endpoint takes the slower cell.
 set_routing_layers -signal $min_routing_layer-$router_top_layer \
   -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
@@ -35,7 +34,61 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 
-set db              [ord::get_db]
+# ------------------------------------------------------------------------------
+# Slew buffers
+# ------------------------------------------------------------------------------
+
+# Each buffer takes every load of the listed pin's net. They go in before
+# the hold cells, which then sit after them.
+set db           [ord::get_db]
+set dbu          [$block getDbUnitsPerMicron]
+set slew_master  [$db findMaster $eco_slew_buffer]
+set slew_count   0
+set missing      0
+set handle [open $::env(ECO_SLEW_LIST)]
+foreach line [split [read $handle] "\n"] {
+  if {[llength $line] != 5} continue
+  lassign $line name x y kind slew
+
+  # A partition's bus pin is found only by its plain name
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} { set pin [get_pins -quiet $name] }
+  if {[llength $pin] != 1 || [get_full_name $pin] ne $name} {
+    incr missing
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    incr missing
+    continue
+  }
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set buffer [odb::dbInst_create $block $slew_master eco_slew_$slew_count]
+  set buffer_net [odb::dbNet_create $block eco_slew_net_$slew_count]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  $net setDoNotTouch $kept
+  $buffer_net setDoNotTouch $kept
+  incr slew_count
+}
+close $handle
+if {$missing} { error "eco_hold_place: $missing listed slew pins not found in grt_hold.odb" }
+puts "eco_hold_place: $slew_count slew buffers"
+
+# ------------------------------------------------------------------------------
+# Hold cells
+# ------------------------------------------------------------------------------
+
+# A failing endpoint takes the slower cell.
 set slow_master     [$db findMaster [lindex $hold_cells 2]]
 set fast_master     [$db findMaster [lindex $hold_cells 1]]
 set hold_cell_count 0
@@ -72,6 +125,6 @@ foreach line [split $incremental_log "\n"] {
   }
 }
 if {$overflow eq ""} { error "eco_hold_place: no overflow total found in the router's report" }
-puts "eco_hold_place: $hold_cell_count hold cells, overflow $overflow"
+puts "eco_hold_place: $slew_count slew buffers and $hold_cell_count hold cells, overflow $overflow"
 write_db $::env(ECO_OUT)
 if {$overflow > 0} { exit 1 }

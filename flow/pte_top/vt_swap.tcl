@@ -19,6 +19,11 @@ file mkdir $report_dir
 set cell_list  $build_dir/vt_swap_cells.txt
 set swap_spef  $build_dir/vt_swap.spef
 
+# Paths within 25 ps of setup swap. After a swap to the 10 ps repair margin
+# met the pool debit on the partitions' views, flat timing found it 5.8 ps
+# short (run T15).
+set swap_margin_ps 25
+
 proc corner_slacks {} {
   global repair_corners
   set slacks {}
@@ -54,7 +59,7 @@ if {$::env(VT_SWAP_STEP) eq "pick"} {
   # the hold paths do not move. Data buffers on the paths may swap.
   set cells [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                        -slack_max $setup_margin_ps] {
+                        -slack_max $swap_margin_ps] {
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
       if {$inst ne "NULL"} { dict set cells [get_full_name $inst] $inst }
