@@ -213,16 +213,16 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 # ------------------------------------------------------------------------------
 
 # The default hold ECO (TOP_ECO=hold) lists the endpoints of the extracted
-# routed top under the hold margin, gives each a hold cell on the database
-# that the detailed route started from, and routes that database again.
-# Nets whose extracted slew passes the ECO's limit get a buffer there too.
-# Its guides are the first route's everywhere but at the new cells, so the
-# far write nets keep their guides (run T12). TOP_ECO=repair runs two functional
-# rounds and one shift round of repair, each of which routes the top again
-# from a fresh global route, TOP_ECO=func the first of those alone, and
-# TOP_ECO=none passes the routed database on. One functional round took hold
-# at SS from -5.3 ps to -21.8 ps, since its global route moved the far write
-# nets (run T9).
+# routed top under the hold margin in either mode, gives each a hold cell on
+# the database that the detailed route started from, and routes that
+# database again. Nets whose extracted slew passes the ECO's limit get a
+# buffer there too. Its guides are the first route's everywhere but at the
+# new cells, so the far write nets keep their guides (run T12).
+# TOP_ECO=repair runs two functional rounds and one shift round of repair,
+# each of which routes the top again from a fresh global route, TOP_ECO=func
+# the first of those alone, and TOP_ECO=none passes the routed database on.
+# One functional round took hold at SS from -5.3 ps to -21.8 ps, since its
+# global route moved the far write nets (run T9).
 TOP_ECO ?= hold
 
 $(TOP_BUILD)/eco.hash: $(TOP_BUILD)/routed.odb FORCE
@@ -242,8 +242,10 @@ ifeq ($(TOP_ECO),repair)
 	ECO_MODE=shift ECO_IN=$(TOP_BUILD)/eco_func2.odb ECO_OUT=$@ \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_shift.log $(TOP_FLOW)/eco.tcl
 else ifeq ($(TOP_ECO),hold)
-	ECO_IN=$(TOP_BUILD)/routed.odb ECO_LIST=$(TOP_BUILD)/eco_hold_endpoints.txt \
-	  ECO_SLEW_LIST=$(TOP_BUILD)/eco_slew_nets.txt \
+	ECO_MODE=shift ECO_IN=$(TOP_BUILD)/routed.odb ECO_LIST=$(TOP_BUILD)/eco_hold_shift.txt \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_hold_pick_shift.log $(TOP_FLOW)/eco_hold_pick.tcl
+	ECO_MODE=func ECO_IN=$(TOP_BUILD)/routed.odb ECO_LIST=$(TOP_BUILD)/eco_hold_endpoints.txt \
+	  ECO_SHIFT_LIST=$(TOP_BUILD)/eco_hold_shift.txt ECO_SLEW_LIST=$(TOP_BUILD)/eco_slew_nets.txt \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_hold_pick.log $(TOP_FLOW)/eco_hold_pick.tcl
 	ECO_LIST=$(TOP_BUILD)/eco_hold_endpoints.txt ECO_SLEW_LIST=$(TOP_BUILD)/eco_slew_nets.txt \
 	  ECO_OUT=$(TOP_BUILD)/grt_eco.odb \

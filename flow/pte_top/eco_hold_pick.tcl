@@ -7,12 +7,13 @@ source $flow_dir/back_settings.tcl
 source $flow_dir/libraries.tcl
 source $flow_dir/geometry.tcl
 
+set mode $::env(ECO_MODE)
 set_thread_count $thread_count
 read_db $::env(ECO_IN)
 puts "eco_hold_pick: [rename_clashing_nets] nets renamed apart from their cells"
 read_kit_liberty_corners $repair_corners
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
 set_propagated_clock [all_clocks]
 set_kit_parasitics
 
@@ -34,28 +35,73 @@ foreach corner $repair_corners {
 # Endpoints short of the hold margin
 # ------------------------------------------------------------------------------
 
+# Paths from the top's input ports take a wider margin. Their budgets refer
+# to a partition register's clock pin, whose arrival the partition's views
+# give as one insertion figure, and flat timing found such paths up to
+# 24.8 ps short of hold where the views met them (run T15).
+set port_hold_margin_ps 40
+
 # Path ends are read out before any other timing query, which frees them.
 set candidates {}
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max $hold_margin_ps] {
-  set pin [get_property $path endpoint]
-  lappend candidates [list $pin [get_property $path slack]]
+    -endpoint_path_count 1 -slack_max $port_hold_margin_ps] {
+  set pin   [get_property $path endpoint]
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set from_port [expr {[get_ports -quiet $start] ne ""}]
+  if {$slack >= ($from_port ? $port_hold_margin_ps : $hold_margin_ps)} continue
+  lappend candidates [list [get_full_name $pin] $slack $from_port]
+}
+
+# Shift-mode endpoints are listed by a session of their own, and this one
+# takes them in where functional setup leaves room.
+if {$mode eq "shift"} {
+  set handle [open $::env(ECO_LIST) w]
+  foreach candidate $candidates {
+    lassign $candidate name slack from_port
+    if {[get_ports -quiet $name] ne ""} continue
+    puts $handle [format "%-64s %8.1f %2d" $name $slack $from_port]
+  }
+  close $handle
+  puts "eco_hold_pick: [llength $candidates] shift-mode endpoints listed"
+  exit 0
+}
+set listed [dict create]
+set handle [open $::env(ECO_SHIFT_LIST)]
+foreach line [split [read $handle] "\n"] {
+  if {[llength $line] == 3} { lappend candidates $line }
+}
+close $handle
+foreach candidate $candidates {
+  lassign $candidate name slack from_port
+  if {[dict exists $listed $name]} {
+    lassign [dict get $listed $name] other other_port
+    set slack [expr {min($slack, $other)}]
+    set from_port [expr {$from_port || $other_port}]
+  }
+  dict set listed $name [list $slack $from_port]
 }
 
 set hold_cell_room [expr {40 + $setup_margin_ps}]
 set picked   0
 set no_room  0
 set handle [open $::env(ECO_LIST) w]
-foreach candidate $candidates {
-  lassign $candidate pin slack
-  if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+dict for {name values} $listed {
+  lassign $values slack from_port
+  if {[get_ports -quiet $name] ne ""} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} { set pin [get_pins -quiet $name] }
+  if {[llength $pin] != 1} { error "eco_hold_pick: endpoint $name not found" }
   set setup [get_property $pin slack_max]
   if {$setup < $hold_cell_room} {
     incr no_room
     puts "eco_hold_pick: [get_full_name $pin] left, hold [format %.1f $slack] ps with setup [format %.1f $setup] ps"
     continue
   }
-  puts $handle [format "%-64s %8.1f %8.1f" [get_full_name $pin] $slack $setup]
+
+  # Slower cell on failing and port paths
+  set cell [expr {$slack < 0 || $from_port ? "slow" : "fast"}]
+  puts $handle [format "%-64s %8.1f %8.1f %s" [get_full_name $pin] $slack $setup $cell]
   incr picked
 }
 close $handle
@@ -68,7 +114,7 @@ foreach corner $repair_corners {
 puts $handle [format "%-28s %10d" "endpoints picked" $picked]
 puts $handle [format "%-28s %10d" "endpoints without room" $no_room]
 close $handle
-puts "eco_hold_pick: $picked endpoints under $hold_margin_ps ps picked, $no_room without setup room"
+puts "eco_hold_pick: $picked endpoints picked in both modes, $no_room without setup room"
 
 # ------------------------------------------------------------------------------
 # Nets over the slew limit

@@ -88,15 +88,15 @@ puts "eco_hold_place: $slew_count slew buffers"
 # Hold cells
 # ------------------------------------------------------------------------------
 
-# A failing endpoint takes the slower cell.
+# Each endpoint takes the cell that the pick step chose for it
 set slow_master     [$db findMaster [lindex $hold_cells 2]]
 set fast_master     [$db findMaster [lindex $hold_cells 1]]
 set hold_cell_count 0
 set missing         0
 set handle [open $::env(ECO_LIST)]
 foreach line [split [read $handle] "\n"] {
-  if {[llength $line] != 3} continue
-  lassign $line name slack setup
+  if {[llength $line] != 4} continue
+  lassign $line name slack setup cell
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {[llength $pin] != 1} {
     incr missing
@@ -107,7 +107,7 @@ foreach line [split [read $handle] "\n"] {
     incr missing
     continue
   }
-  add_hold_cell $iterm [expr {$slack < 0 ? $slow_master : $fast_master}] eco_hold
+  add_hold_cell $iterm [expr {$cell eq "slow" ? $slow_master : $fast_master}] eco_hold
 }
 close $handle
 if {$missing} { error "eco_hold_place: $missing listed endpoints not found in grt_hold.odb" }
