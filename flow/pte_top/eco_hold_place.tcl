@@ -98,7 +98,8 @@ foreach line [split [read $handle] "\n"] {
   if {[llength $line] != 4} continue
   lassign $line name slack setup cell
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {[llength $pin] != 1} {
+  if {[llength $pin] != 1} { set pin [get_pins -quiet $name] }
+  if {[llength $pin] != 1 || [get_full_name $pin] ne $name} {
     incr missing
     continue
   }
@@ -108,6 +109,13 @@ foreach line [split [read $handle] "\n"] {
     continue
   }
   add_hold_cell $iterm [expr {$cell eq "slow" ? $slow_master : $fast_master}] eco_hold
+
+  # A partition's input takes its cell beside the pin, not the partition's origin
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    [$block findInst eco_hold_[expr {$hold_cell_count - 1}]] setLocation \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
 }
 close $handle
 if {$missing} { error "eco_hold_place: $missing listed endpoints not found in grt_hold.odb" }
