@@ -114,7 +114,7 @@ foreach corner $repair_corners {
 set after [corner_slacks]
 
 set handle [open $report_dir/vt_swap.txt w]
-puts $handle [format "%-28s %10.1f" "margin ps"     $setup_margin_ps]
+puts $handle [format "%-28s %10.1f" "margin ps"     $swap_margin_ps]
 puts $handle [format "%-28s %10d"   "cells swapped" $swapped]
 puts $handle [format "%-8s %-8s %10s %10s" corner step "WNS ps" "hold ps"]
 foreach corner $repair_corners {
