@@ -551,7 +551,10 @@ The partition routes on M1 to M6, and the top on M1 to M7, with M8 and M9
 for power only. The partition grid has M1 and M2 rails and M5 and M6 straps,
 with its supply pins on M6. The top grid is an M8 and M9 mesh, fed at bump
 points on M9, which are the IR sources. It reaches the partitions' M6 pins
-through M7 straps and via stacks placed between the bus tracks. The mesh
+through M7 straps and via stacks placed between the bus tracks. The M7
+pitch (10.4528 um) is the distance between the two columns' partition
+centres divided into 15, with a VDD and VSS pair on each centre, so that
+the mirrored east partitions meet the same straps as the west ones. The mesh
 straps are 1.6 um wide, close to the 2 um maximum width of M8 and M9, and
 repeat every 7.2 um, so that each 16 um bump pad lands on two straps of its
 net. The bumps stand on a grid of 43.2 by 40 um, VDD and VSS alternating.
@@ -570,7 +573,9 @@ routing, the partition's threshold-swap stage gives SLVT twins to the logic
 cells of paths within 5 ps of setup at SS, and to a clock leaf buffer whose
 pins exceed 57 ps of slew at TT, against the 60 ps limit. The twins share
 every pin and wire with the LVT cells. Run P20 swapped 20 logic cells and
-one leaf buffer.
+one leaf buffer. The top's swap takes the logic cells of paths within 25 ps
+of setup at SS, since the partitions' views time the pool debit more kindly
+than the flat netlist does. Run T16 swapped 77 cells.
 
 10.3 Clock gating
 -----------------

@@ -75,6 +75,8 @@ T14  pte_top   8065775, P20    sign-off      0.0       0            +6.8     0  
                 views           without lvs
 T15  pte_top   8065775, P20    sign-off      0.0       0            +7.1     0         0      77,202      T-P
                 views           without lvs
+T16  pte_top   8065775, P20    sign-off      0.0       0            +9.1     0         0      77,396      T-Q
+                views           without lvs
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -115,4 +117,5 @@ P-L     ``pte_port_route_announce.rst``
 T-N     ``pte_top_route_far_repeaters.rst``
 T-O     ``pte_top_route_p20_views.rst``
 T-P     ``pte_top_route_repeaters_kept.rst``
+T-Q     ``pte_top_route_grid_centred.rst``
 ======  =========================================
