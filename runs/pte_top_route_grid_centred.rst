@@ -87,9 +87,12 @@ Sign-off, every check but lvs, with ``--record``::
       not applicable: frozen, antenna, rebuilt, faults, record; not run: lvs
 
 The ir check failed only on its stale pending row. The drops are 1.78%
-VDD and 1.76% VSS, and the four partitions' nodes now lie within 1 mV of
-each other. The row was removed, and a run of the ir check alone is
-recorded in the README.
+VDD and 1.76% VSS. The four partitions' nodes now lie within 1.4 mV of
+each other on VDD and 3.0 mV on VSS, where T15's east pair had dropped
+5.3 mV more than the west pair on VDD. The row was removed, and a run of the ir check alone then
+passed::
+
+    PASS  ir           2 of 2 items passed, 996 s
 
 The table compares T15 and T16.
 
@@ -105,7 +108,7 @@ Hold ECO endpoints                   127               301
 Slew ECO buffers                     none              80
 Threshold swap, cells                32                77
 Final setup at SS, sign-off          0.0 ps            0.0 ps
-Final hold, sign-off                 +7.1 ps           +9.1 ps
+Final hold, SS / FF, sign-off        +11.6 / +7.1 ps   +16.3 / +9.1 ps
 Flat setup, worst flop path at SS    -5.8 ps           +53.1 ps
 Flat hold, functional / shift        -3.6 / -24.8 ps   +2.2 / +9.0 ps
 Die / design area                    97,163 um2 /      97,163 um2 /
@@ -113,8 +116,12 @@ Die / design area                    97,163 um2 /      97,163 um2 /
 Wire length                          454,828 um        450,840 um
 ===================================  ================  ================
 
-Flat timing on the final netlists of P20 and T16 passes in both modes at
-both corners. The worst setup is the borrowing scan lockup latch
+Among the own checks on P20 and T16, scan shift passes all 8 chains at
+both levels, the layout match and the four-state check pass, and the
+floor targets pass, the summed IR included. Idle power stays at 43.2% of
+full load (43.88 mW against 101.64 mW at TT), since nothing in T16
+changes the clocks of the registers. Flat timing passes in both
+modes at both corners. The worst setup is the borrowing scan lockup latch
 (0.0 ps), the far pool debit has +53.1 ps at SS, and the worst hold is
 +2.2 ps at FF in the functional mode (``scan_lockup_u_port1_1/D``).
 
