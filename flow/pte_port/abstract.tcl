@@ -88,9 +88,22 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 
+# Each input takes the slew limit of the kit's cells behind it, which the
+# model does not carry, so that the top's electrical check judges the slew
+# that it brings to the partition.
+set input_max_transition_ps 320
+
+set signal_inputs [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] ni {POWER GROUND}} {
+        dict set signal_inputs [$bterm getName] 1
+    }
+}
+
 set lines {}
 set pin ""
 set added 0
+set limited 0
 set lib_handle [open $lib_file]
 foreach line [split [read $lib_handle] "\n"] {
     lappend lines $line
@@ -99,16 +112,23 @@ foreach line [split [read $lib_handle] "\n"] {
         lappend lines "      function : \"[dict get $constants $pin]\";"
         incr added
     }
+    if {$pin ne "" && [dict exists $signal_inputs $pin] && [regexp {direction : input;} $line]} {
+        lappend lines "      max_transition : $input_max_transition_ps;"
+        incr limited
+    }
     set pin ""
 }
 close $lib_handle
 if {$added != [dict size $constants]} {
     error "abstract: $added of [dict size $constants] constant outputs found in $lib_file"
 }
+if {$limited != [dict size $signal_inputs]} {
+    error "abstract: $limited of [dict size $signal_inputs] inputs given a slew limit in $lib_file"
+}
 set lib_handle [open $lib_file w]
 puts -nonewline $lib_handle [join $lines "\n"]
 close $lib_handle
-puts "abstract: $corner view with [dict size $constants] constant outputs"
+puts "abstract: $corner view with [dict size $constants] constant outputs and $limited inputs limited to $input_max_transition_ps ps"
 
 # ------------------------------------------------------------------------------
 # LEF view

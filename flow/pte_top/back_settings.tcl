@@ -92,13 +92,14 @@ set route_adjustments {
 set far_repeater_cell   BUFx4_ASAP7_75t_L
 
 # Slew that the ECO allows at a load on the extracted routed top, 10% under
-# the kit's 320 ps. The partition's views give their inputs no limit, but
-# the cells behind them have the kit's. A net over it gets a buffer ahead
-# of all its loads, where its far write M7 run ends above the south strip
-# or halfway from its driver to its loads.
-set eco_slew_limit_ps   288
-set eco_slew_buffer     BUFx4_ASAP7_75t_L
-set eco_slew_setup_ps   30
+# the kit's 320 ps. A net over it gets a buffer ahead of all its loads,
+# where its far write M7 run ends above the south strip or halfway from its
+# driver to its loads. The far write nets take a wider margin, since the
+# ECO's reroute raised one of them from under 288 ps to 329.3 ps (run T16).
+set eco_slew_limit_ps      288
+set eco_slew_far_limit_ps  248
+set eco_slew_buffer        BUFx4_ASAP7_75t_L
+set eco_slew_setup_ps      30
 
 # Overflow that the router's extra rounds have not removed by then stays,
 # and the stage stops on it with the congestion report and map.

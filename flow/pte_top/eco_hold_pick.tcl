@@ -125,9 +125,115 @@ set dbu   [$block getDbUnitsPerMicron]
 set far_names {}
 foreach net [far_write_nets] { dict set far_names [string map {\\ {}} [$net getName]] 1 }
 set south_top [expr {1e9}]
+set partition_boxes {}
 foreach {name column level orient} $partition_places {
   set box [[$block findInst $name] getBBox]
   set south_top [expr {min($south_top, [$box yMin] / double($dbu) - $keep_out_um - 1.0)}]
+  lappend partition_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# Pins on a partition's edge count as outside it
+proc over_partition {x y} {
+  global partition_boxes
+  foreach box $partition_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 + 0.5 && $x < $x1 - 0.5 && $y > $y0 + 0.5 && $y < $y1 - 0.5} { return 1 }
+  }
+  return 0
+}
+
+# Centre lines of the strips, the spine and the channel
+proc gap_centres {axis} {
+  global partition_boxes block dbu
+  set die [$block getDieArea]
+  set low  [expr {($axis eq "x" ? [$die xMin] : [$die yMin]) / double($dbu)}]
+  set high [expr {($axis eq "x" ? [$die xMax] : [$die yMax]) / double($dbu)}]
+  set spans {}
+  foreach box $partition_boxes {
+    lassign $box x0 y0 x1 y1
+    lappend spans [expr {$axis eq "x" ? $x0 : $y0}] [expr {$axis eq "x" ? $x1 : $y1}]
+  }
+  set centres {}
+  set previous $low
+  foreach {start end} [lsort -real -stride 2 -index 0 $spans] {
+    if {$start > $previous} { lappend centres [expr {($previous + $start) / 2.0}] }
+    set previous [expr {max($previous, $end)}]
+  }
+  if {$high > $previous} { lappend centres [expr {($previous + $high) / 2.0}] }
+  return $centres
+}
+set channel_lines [dict create x [gap_centres x] y [gap_centres y]]
+
+# A path is a list of corner points; clear when no point of it is over a partition
+proc path_length {path} {
+  set length 0.0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    if {$x1 eq ""} break
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+proc point_along {path distance} {
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    if {$x1 eq ""} break
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $step} {
+      set share [expr {$step > 0 ? $distance / $step : 0.0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lrange $path end-1 end]
+}
+
+proc path_clear {path} {
+  set length [path_length $path]
+  for {set distance 0.0} {$distance <= $length} {set distance [expr {$distance + 1.0}]} {
+    if {[over_partition {*}[point_along $path $distance]]} { return 0 }
+  }
+  return 1
+}
+
+# The channels between partitions have no rows
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+proc on_row {x y} {
+  global row_boxes
+  foreach box $row_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+  }
+  return 0
+}
+
+# Nearest point on a row to halfway along the shortest clear path of one
+# or two bends
+proc channel_point {dx dy lx ly} {
+  global channel_lines
+  set paths [list [list $dx $dy $dx $ly $lx $ly] [list $dx $dy $lx $dy $lx $ly]]
+  foreach x [dict get $channel_lines x] { lappend paths [list $dx $dy $x $dy $x $ly $lx $ly] }
+  foreach y [dict get $channel_lines y] { lappend paths [list $dx $dy $dx $y $lx $y $lx $ly] }
+  set best {}
+  foreach path $paths {
+    if {![path_clear $path]} continue
+    if {![llength $best] || [path_length $path] < [path_length $best]} { set best $path }
+  }
+  if {![llength $best]} { return {} }
+  set half [expr {[path_length $best] / 2.0}]
+  for {set offset 0.0} {$offset <= $half} {set offset [expr {$offset + 1.0}]} {
+    foreach distance [list [expr {$half - $offset}] [expr {$half + $offset}]] {
+      set point [point_along $best $distance]
+      if {[on_row {*}$point]} { return $point }
+    }
+  }
+  return {}
 }
 
 proc pin_point {pin} {
@@ -156,7 +262,8 @@ foreach net [get_nets *] {
       set worst_pin $load
     }
   }
-  if {$worst <= $eco_slew_limit_ps} continue
+  set far [dict exists $far_names [get_full_name $net]]
+  if {$worst <= ($far ? $eco_slew_far_limit_ps : $eco_slew_limit_ps)} continue
 
   set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
   if {![llength $drivers]} { set drivers [get_ports -quiet -of_objects $net -filter "direction==input"] }
@@ -178,7 +285,7 @@ foreach net [get_nets *] {
     set lx [expr {$lx + $x / [llength $loads]}]
     set ly [expr {$ly + $y / [llength $loads]}]
   }
-  if {[dict exists $far_names [get_full_name $net]]} {
+  if {$far} {
     set x $dx
     set y [expr {min($south_top, $dy)}]
     set kind far
@@ -186,6 +293,21 @@ foreach net [get_nets *] {
     set x [expr {($dx + $lx) / 2}]
     set y [expr {($dy + $ly) / 2}]
     set kind spine
+  }
+
+  # A buffer off the rows would be legalized into the nearest strip, off
+  # the net's path (run T16), so it goes halfway along a path through the
+  # strips and channels, or beside the driver where no such path is clear.
+  if {$kind eq "spine" && ![on_row $x $y]} {
+    set point [channel_point $dx $dy $lx $ly]
+    if {[llength $point]} {
+      lassign $point x y
+      set kind channel
+    } else {
+      set x $dx
+      set y $dy
+      set kind driver
+    }
   }
   puts $handle [format "%-56s %9.3f %9.3f %-6s %8.1f" [get_full_name $worst_pin] $x $y $kind $worst]
   incr slow
@@ -196,4 +318,4 @@ set handle [open $report_dir/eco_hold_pick.txt a]
 puts $handle [format "%-28s %10d" "nets over slew limit" $slow]
 puts $handle [format "%-28s %10d" "of those without setup room" $no_setup]
 close $handle
-puts "eco_hold_pick: $slow nets over $eco_slew_limit_ps ps of slew listed, $no_setup without setup room"
+puts "eco_hold_pick: $slow nets over $eco_slew_limit_ps ps ($eco_slew_far_limit_ps ps far) of slew listed, $no_setup without setup room"
