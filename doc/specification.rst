@@ -458,7 +458,10 @@ edge carries ``mac_rx_*`` and ``mac_tx_*`` on M4 and M6, the south edge
 no pins. The partition width is a multiple of 1.728 um, and the mirrored
 copies are placed with their origin at x = 0.024 mod 0.048 um, so that
 mirrored M5 pins fall on the top's tracks. The placement script checks that
-every pin of every copy is on a track.
+every pin of every copy is on a track. The partition's Liberty views give
+every signal input the kit cells' slew limit of 320 ps, which the timing
+model does not carry by itself, so that the top's electrical check judges
+the slew that the top brings to the partition.
 
 The four macros stand in a row along the partition's north edge with their
 pins toward the logic, the grant-state pair next to the scheduler. The
@@ -599,6 +602,13 @@ and the four partitions. A chain leaves each partition through a lockup
 latch in front of its ``scan_out`` and leaves the spine segment through a
 lockup latch in front of the next partition's ``scan_in``, because the
 partition and top clock trees have different insertion delays.
+
+The spine's ``hclk`` flops stand at the north end of the spine and most of
+its ``clk`` flops in the south strip. Each chain takes one band of the
+``hclk`` flops, then every eighth ``clk`` flop of the spine from north to
+south, then one slice of the south strip. It runs that slice out and back
+from the spine on each side, so that no link between two flops crosses a
+partition.
 
 11 Sizes and margins
 ====================
