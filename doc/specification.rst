@@ -603,13 +603,6 @@ latch in front of its ``scan_out`` and leaves the spine segment through a
 lockup latch in front of the next partition's ``scan_in``, because the
 partition and top clock trees have different insertion delays.
 
-The spine's ``hclk`` flops stand at the north end of the spine and most of
-its ``clk`` flops in the south strip. Each chain takes one band of the
-``hclk`` flops, then every eighth ``clk`` flop of the spine from north to
-south, then one slice of the south strip. It runs that slice out and back
-from the spine on each side, so that no link between two flops crosses a
-partition.
-
 11 Sizes and margins
 ====================
 

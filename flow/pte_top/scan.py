@@ -138,28 +138,6 @@ def swap(netlist, report):
 # u_port3 as the RTL links them, to scan_out[i]. A lockup latch follows each
 # change of clock and each partition's scan output but the last, so that a
 # skew between the levels' trees cannot cost a shift bit.
-#
-# The fabric-clock flops stand at the top of the spine and most core-clock
-# flops in the south strip. Each chain's core-clock segment therefore runs
-# down the spine and through its slice of the strip out and back from the
-# spine on each side, so that no link between flops crosses a partition.
-# Run T16 had a link from the top of the spine to the strip's west end,
-# which repair buffered across u_port0 into the west strip.
-
-def bow_tie(band, middle):
-    order = []
-    for half, outward in (([i for i in band if centre(i)[0] < middle], -1),
-                          ([i for i in band if centre(i)[0] >= middle], 1)):
-        if not half:
-            continue
-        heights = sorted(centre(i)[1] for i in half)
-        median = heights[len(heights) // 2]
-        upper = [i for i in half if centre(i)[1] >= median]
-        lower = [i for i in half if centre(i)[1] < median]
-        order += sorted(upper, key=lambda i: (outward * centre(i)[0], i.getName()))
-        order += sorted(lower, key=lambda i: (-outward * centre(i)[0], i.getName()))
-    return order
-
 
 def output_net(inst, pin):
     term = inst.findITerm(pin)
@@ -194,23 +172,11 @@ def stitch(report):
     if None in ports:
         sys.exit("scan: a partition instance is missing")
 
-    # Fabric-clock bands
     bands = {}
-    members = sorted(domains.get("hclk", []), key=lambda i: (centre(i)[1], centre(i)[0], i.getName()))
-    bands["hclk"] = [sorted(members[k * len(members) // CHAINS:(k + 1) * len(members) // CHAINS],
-                            key=lambda i: centre(i)[0])
-                     for k in range(CHAINS)]
-
-    # Core-clock bands, spine first
-    strip_top = min(port.getBBox().yMin() for port in ports)
-    middle = (ports[0].getBBox().xMax() + ports[2].getBBox().xMin()) / 2
-    core = domains.get("clk", [])
-    spine = sorted([i for i in core if centre(i)[1] >= strip_top],
-                   key=lambda i: (-centre(i)[1], centre(i)[0], i.getName()))
-    strip = sorted([i for i in core if centre(i)[1] < strip_top],
-                   key=lambda i: (centre(i)[1], centre(i)[0], i.getName()))
-    bands["clk"] = [spine[k::CHAINS] + bow_tie(strip[k * len(strip) // CHAINS:(k + 1) * len(strip) // CHAINS], middle)
-                    for k in range(CHAINS)]
+    for name, members in domains.items():
+        members.sort(key=lambda i: (centre(i)[1], centre(i)[0], i.getName()))
+        bands[name] = [members[k * len(members) // CHAINS:(k + 1) * len(members) // CHAINS]
+                       for k in range(CHAINS)]
 
     lines = []
     for index in range(CHAINS):
@@ -226,7 +192,7 @@ def stitch(report):
             net = buffers[0].findITerm("Y").getNet()
         count, latches = 0, 0
         for name in clock_order:
-            band = bands[name][index]
+            band = sorted(bands[name][index], key=lambda i: centre(i)[0])
             for inst in band:
                 inst.findITerm("SI").connect(net)
                 net = output_net(inst, "QN")
