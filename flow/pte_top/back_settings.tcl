@@ -91,13 +91,14 @@ set route_adjustments {
 # Repeater of a far write net that goes round its near partition
 set far_repeater_cell   BUFx4_ASAP7_75t_L
 
-# Slew that the ECO allows at a load on the extracted routed top, 10% under
-# the kit's 320 ps. A net over it gets a buffer ahead of all its loads,
-# where its far write M7 run ends above the south strip or halfway from its
-# driver to its loads. The far write nets take a wider margin, since the
-# ECO's reroute raised one of them from under 288 ps to 329.3 ps (run T16).
-set eco_slew_limit_ps      288
-set eco_slew_far_limit_ps  248
+# Slew that the ECO allows at a load on the extracted routed top. A net
+# over it gets a buffer ahead of all its loads, where its far write M7 run
+# ends above the south strip or halfway from its driver to its loads. The
+# ECO's reroute raised a pool return from 279.6 to 326.3 ps and a far write
+# net from 231.9 to 330.5 ps (run T17), so the limits keep that much under
+# the kit's 320 ps.
+set eco_slew_limit_ps      240
+set eco_slew_far_limit_ps  200
 set eco_slew_buffer        BUFx4_ASAP7_75t_L
 set eco_slew_setup_ps      30
 
