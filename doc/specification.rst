@@ -578,7 +578,7 @@ pins exceed 57 ps of slew at TT, against the 60 ps limit. The twins share
 every pin and wire with the LVT cells. Run P20 swapped 20 logic cells and
 one leaf buffer. The top's swap takes the logic cells of paths within 25 ps
 of setup at SS, since the partitions' views time the pool debit more kindly
-than the flat netlist does. Run T16 swapped 77 cells.
+than the flat netlist does. Run T17 swapped 81 cells.
 
 10.3 Clock gating
 -----------------

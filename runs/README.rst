@@ -77,6 +77,14 @@ T15  pte_top   8065775, P20    sign-off      0.0       0            +7.1     0  
                 views           without lvs
 T16  pte_top   8065775, P20    sign-off      0.0       0            +9.1     0         0      77,396      T-Q
                 views           without lvs
+T17  pte_top   8065775, P20    global route  n/a       n/a          n/a      210       n/a    not kept    T-R
+                views           stopped,
+                                first start
+T17  pte_top   8065775, P20    sign-off      0.0       0            +8.2     0         0      77,284      T-R
+                views           without lvs
+T18  pte_top   8065775, P20    ECO and       0.0       0            +8.9     0         0      not kept    T-R
+                views           final, flow
+                                reports
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -118,4 +126,5 @@ T-N     ``pte_top_route_far_repeaters.rst``
 T-O     ``pte_top_route_p20_views.rst``
 T-P     ``pte_top_route_repeaters_kept.rst``
 T-Q     ``pte_top_route_grid_centred.rst``
+T-R     ``pte_top_route_input_slew.rst``
 ======  =========================================
