@@ -139,7 +139,7 @@ Final hold, SS / FF                     +16.3 / +9.1    +27.2 / +8.2    +26.3 / 
 Static IR at the top, VDD / VSS         1.78% / 1.76%   1.78% / 1.76%   not run
 Flat timing, worst hold                 +2.2 ps (FF)    +3.3 ps (FF)    not run
 Flat timing, far pool debit at SS       +53.1 ps        +30.2 ps        not run
-Wire length after the ECO route         450,840 um      438,092 um      437,448 um
+Wire length, final                      450,840 um      438,092 um      437,448 um
 ======================================  ==============  ==============  ==============
 
 Among the own checks on P20 and T17, flat timing passes in both modes at
@@ -147,16 +147,18 @@ both corners, scan shift passes all 8 chains at both levels, and the
 four-state, layout-match and floor-target checks pass (summed IR 2.51%
 VDD and 2.28% VSS, SLVT 4.3% and 2.4%).
 
-.. IDLE
+Idle power fails as before, at 43.7% of full load (44.28 mW against
+101.31 mW at TT, 43.2% on T16), since nothing in T17 changes the clocks
+of the registers.
 
 4. What is still open
 =====================
 
 The top's electrical check stays open. Each ECO leaves a few long nets
-over the limit that it had found under its pick limit, since its full
-detailed route moves them to other layers and tracks, and the pool
-return nets run about 130 um down the crowded spine from a partition pin
-with no buffer. Better margins alone did not close it (T17 and T18). A
+over the limit that it had found under its pick limit. By reasoning, its
+full detailed route gives them other layers and tracks, which was not
+traced net by net, and the pool return nets run about 130 um down the
+crowded spine from a partition pin with no buffer. Better margins alone did not close it (T17 and T18). A
 second slew pass on the ECO's routed database, or a buffer on each pool
 return at placement, would act on the nets that the route actually
 leaves slow. The ``scan_en`` net needs a path-aware buffer or a stronger
