@@ -7,8 +7,9 @@ Partition input slew limits and the ECO's slew margins (runs T17, T18)
 ====================================================================
 
 :Stages: T17: top-finish from the floorplan, then sign-off with every
-         check but lvs. T18: T17's routed database through the ECO, the
-         threshold swap and the final stage, then sign-off likewise
+         check but lvs and the own checks. T18: T17's routed database
+         through the ECO, the threshold swap and the final stage, with no
+         sign-off
 :Start: views of partition run P20, rewritten with input slew limits
 :Flow commits: f9022ad and 5311f2d (T17), 71baf59 (T18)
 :Threads: 8
@@ -58,11 +59,13 @@ without the new input limits::
 
     M6              509125         43296            8.50%             3 /  0 / 210
 
-The spine carries about 650 vertical wires at mid-height, most of them far
-write nets (99 ``wr_data`` bits on M3 alone at y = 120 um). The chains'
-eight runs down the spine pushed far write nets into the gcells at the
-partitions' edge, where M6 has no capacity. The chains went back to their
-first order (commit 5311f2d).
+In that route's guides the spine carries about 650 vertical wires at
+mid-height, most of them far write nets (99 ``wr_data`` bits on M3 alone
+at y = 120 um). Far write nets such as ``wr_data[1843]`` ran down the
+column of gcells at ``u_port2``'s edge, where M6 has no capacity, and
+jogged across it on M6. By reasoning, the chains' eight runs down the
+spine pushed them there. The chains went back to their first order
+(commit 5311f2d).
 
 3. Results
 ==========
