@@ -8,8 +8,8 @@ Partition input slew limits and the ECO's slew margins (runs T17, T18)
 
 :Stages: T17: top-finish from the floorplan, then sign-off with every
          check but lvs and the own checks. T18: T17's routed database
-         through the ECO, the threshold swap and the final stage, with no
-         sign-off
+         through the ECO, the threshold swap and the final stage, then
+         sign-off's electrical and slack checks alone
 :Start: views of partition run P20, rewritten with input slew limits
 :Flow commits: f9022ad and 5311f2d (T17), 71baf59 (T18)
 :Threads: 8
@@ -123,15 +123,23 @@ The first four are on another pool return, ``pool_return[7]`` (124 um
 down the spine), which the pick had left under 240 ps. The fifth is the
 ``scan_en`` net to two partitions and a station's clock gate, for which
 no path clear of the partitions was found, so its buffer went beside the
-driver and drives 180 um of wire. Sign-off was not run on T18.
+driver and drives 180 um of wire. A sign-off run of the electrical and
+slack checks alone on T18 read the same 5 pins and passed slack (hold
++8.9 ps at FF)::
+
+    OPEN  electrical   11 of 13 items passed, 185 s
+      fail slew/func/SS: 5 pins over; worst u_occupancy_pool/_1066_/A2 0.3255 ns (at most 0.32)
+    PASS  slack        39 of 39 items passed, 185 s
+
+The other sign-off checks and the own checks were not run on T18.
 
 The table compares T16, T17 and T18. Sign-off figures are at SS unless
 named.
 
 ======================================  ==============  ==============  ==============
-Figure                                  T16             T17             T18 (flow)
+Figure                                  T16             T17             T18
 ======================================  ==============  ==============  ==============
-Slew pins at SS / TT / FF               3 / 1 / 1       5 / 0 / 0       5 at SS
+Slew pins at SS / TT / FF               3 / 1 / 1       5 / 0 / 0       5 / 0 / 0
 Worst slew at SS                        479.8 ps        330.5 ps        325.5 ps
 Partition inputs over 320 ps            4 (unjudged)    0               0
 Hold ECO endpoints (shift mode)         301 (100)       2,016 (1,928)   2,016 (1,928)
