@@ -175,6 +175,11 @@ return at placement, would act on the nets that the route actually
 leaves slow. The ``scan_en`` net needs a path-aware buffer or a stronger
 one.
 
+The ECO's settings stand in ``back_settings.tcl``, which the stamp of
+every back-end stage from the clock tree on counts, so a change to them
+makes ``make`` start the top again from the tree. T18 therefore ran by
+hand, and the settings belong in a file of the ECO's own.
+
 The 1,928 shift-mode hold endpoints at the MAC RX inputs were not traced
 on a database, so their cause is reasoning only. T18 was not signed off,
 and no own check ran on it. The top's lvs was not tried again, since the
