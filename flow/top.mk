@@ -217,7 +217,9 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.hash
 # the database that the detailed route started from, and routes that
 # database again. Nets whose extracted slew passes the ECO's limit get a
 # buffer there too. Its guides are the first route's everywhere but at the
-# new cells, so the far write nets keep their guides (run T12).
+# new cells, so the far write nets keep their guides (run T12). A second
+# round buffers the nets that this route left over the second limit of
+# eco_settings.tcl, on the same global route.
 # TOP_ECO=repair runs two functional rounds and one shift round of repair,
 # each of which routes the top again from a fresh global route, TOP_ECO=func
 # the first of those alone, and TOP_ECO=none passes the routed database on.
@@ -229,11 +231,13 @@ $(TOP_BUILD)/eco.hash: $(TOP_BUILD)/routed.odb FORCE
 	@mkdir -p $(TOP_BUILD)/logs
 	@$(TOP_STAMP) $@ --files $(TOP_BUILD)/routed.odb $(TOP_ABSTRACT) \
 	  constraints/pte_top.func.sdc constraints/pte_top.shift.sdc $(TOP_FLOW)/eco.tcl \
-	  $(TOP_FLOW)/eco_hold_pick.tcl $(TOP_FLOW)/eco_hold_place.tcl $(TOP_FLOW)/detail_route.tcl $(TOP_BACK) \
+	  $(TOP_FLOW)/eco_hold_pick.tcl $(TOP_FLOW)/eco_hold_place.tcl $(TOP_FLOW)/detail_route.tcl \
+	  $(TOP_FLOW)/eco_settings.tcl $(TOP_BACK) \
 	  --values "eco=$(TOP_ECO)" "tools=$(TOP_TOOLS)"
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
-	rm -f $@ $(TOP_BUILD)/eco_func.odb $(TOP_BUILD)/eco_func2.odb
+	rm -f $@ $(TOP_BUILD)/eco_func.odb $(TOP_BUILD)/eco_func2.odb $(TOP_BUILD)/eco_first.odb \
+	  $(TOP_BUILD)/eco_slew_second.txt $(TOP_BUILD)/grt_eco_second.odb
 ifeq ($(TOP_ECO),repair)
 	ECO_MODE=func ECO_IN=$(TOP_BUILD)/routed.odb ECO_OUT=$(TOP_BUILD)/eco_func.odb \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_func.log $(TOP_FLOW)/eco.tcl
@@ -250,8 +254,20 @@ else ifeq ($(TOP_ECO),hold)
 	ECO_LIST=$(TOP_BUILD)/eco_hold_endpoints.txt ECO_SLEW_LIST=$(TOP_BUILD)/eco_slew_nets.txt \
 	  ECO_OUT=$(TOP_BUILD)/grt_eco.odb \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_hold_place.log $(TOP_FLOW)/eco_hold_place.tcl
-	DETAIL_ROUTE_IN=$(TOP_BUILD)/grt_eco.odb DETAIL_ROUTE_OUT=$@ DETAIL_ROUTE_TAG=eco_route \
+	DETAIL_ROUTE_IN=$(TOP_BUILD)/grt_eco.odb DETAIL_ROUTE_OUT=$(TOP_BUILD)/eco_first.odb \
+	  DETAIL_ROUTE_TAG=eco_route \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_route.log $(TOP_FLOW)/detail_route.tcl
+	ECO_MODE=slew ECO_IN=$(TOP_BUILD)/eco_first.odb ECO_SLEW_LIST=$(TOP_BUILD)/eco_slew_second.txt \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_slew_pick.log $(TOP_FLOW)/eco_hold_pick.tcl
+	if [ -s $(TOP_BUILD)/eco_slew_second.txt ]; then \
+	  ECO_BASE=$(TOP_BUILD)/grt_eco.odb ECO_PREFIX=eco_slew_second \
+	    ECO_SLEW_LIST=$(TOP_BUILD)/eco_slew_second.txt ECO_OUT=$(TOP_BUILD)/grt_eco_second.odb \
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_slew_place.log $(TOP_FLOW)/eco_hold_place.tcl && \
+	  DETAIL_ROUTE_IN=$(TOP_BUILD)/grt_eco_second.odb DETAIL_ROUTE_OUT=$@ DETAIL_ROUTE_TAG=eco_route_second \
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_route_second.log $(TOP_FLOW)/detail_route.tcl; \
+	else \
+	  cp $(TOP_BUILD)/eco_first.odb $@; \
+	fi
 else ifeq ($(TOP_ECO),func)
 	ECO_MODE=func ECO_IN=$(TOP_BUILD)/routed.odb ECO_OUT=$@ \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_func.log $(TOP_FLOW)/eco.tcl

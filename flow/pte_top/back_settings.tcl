@@ -1,5 +1,5 @@
 # ==============================================================================
-# back_settings.tcl              Clock tree, routing and ECO settings
+# back_settings.tcl              Clock tree and routing settings
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -90,17 +90,6 @@ set route_adjustments {
 
 # Repeater of a far write net that goes round its near partition
 set far_repeater_cell   BUFx4_ASAP7_75t_L
-
-# Slew that the ECO allows at a load on the extracted routed top. A net
-# over it gets a buffer ahead of all its loads, where its far write M7 run
-# ends above the south strip or halfway from its driver to its loads. The
-# ECO's reroute raised a pool return from 279.6 to 326.3 ps and a far write
-# net from 231.9 to 330.5 ps (run T17), so the limits keep that much under
-# the kit's 320 ps.
-set eco_slew_limit_ps      240
-set eco_slew_far_limit_ps  200
-set eco_slew_buffer        BUFx4_ASAP7_75t_L
-set eco_slew_setup_ps      30
 
 # Overflow that the router's extra rounds have not removed by then stays,
 # and the stage stops on it with the congestion report and map.

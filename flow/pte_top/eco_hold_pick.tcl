@@ -4,6 +4,7 @@
 
 source flow/pte_top/settings.tcl
 source $flow_dir/back_settings.tcl
+source $flow_dir/eco_settings.tcl
 source $flow_dir/libraries.tcl
 source $flow_dir/geometry.tcl
 
@@ -13,7 +14,7 @@ read_db $::env(ECO_IN)
 puts "eco_hold_pick: [rename_clashing_nets] nets renamed apart from their cells"
 read_kit_liberty_corners $repair_corners
 set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
+read_sdc [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
 set_propagated_clock [all_clocks]
 set_kit_parasitics
 
@@ -35,86 +36,96 @@ foreach corner $repair_corners {
 # Endpoints short of the hold margin
 # ------------------------------------------------------------------------------
 
-# Paths from the top's input ports take a wider margin. Their budgets refer
-# to a partition register's clock pin, whose arrival the partition's views
-# give as one insertion figure, and flat timing found such paths up to
-# 24.8 ps short of hold where the views met them (run T15).
-set port_hold_margin_ps 40
+# The second round (ECO_MODE=slew) lists slow nets alone, against its own
+# limit.
+set pick_report $report_dir/eco_hold_pick.txt
+if {$mode eq "slew"} {
+  set pick_report           $report_dir/eco_slew_pick.txt
+  set eco_slew_limit_ps     $eco_slew_second_limit_ps
+  set eco_slew_far_limit_ps $eco_slew_second_limit_ps
+  close [open $pick_report w]
+} else {
+  # Paths from the top's input ports take a wider margin. Their budgets refer
+  # to a partition register's clock pin, whose arrival the partition's views
+  # give as one insertion figure, and flat timing found such paths up to
+  # 24.8 ps short of hold where the views met them (run T15).
+  set port_hold_margin_ps 40
 
-# Path ends are read out before any other timing query, which frees them.
-set candidates {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max $port_hold_margin_ps] {
-  set pin   [get_property $path endpoint]
-  set slack [get_property $path slack]
-  set start [get_full_name [get_property $path startpoint]]
-  set from_port [expr {[get_ports -quiet $start] ne ""}]
-  if {$slack >= ($from_port ? $port_hold_margin_ps : $hold_margin_ps)} continue
-  lappend candidates [list [get_full_name $pin] $slack $from_port]
-}
+  # Path ends are read out before any other timing query, which frees them.
+  set candidates {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $port_hold_margin_ps] {
+    set pin   [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set start [get_full_name [get_property $path startpoint]]
+    set from_port [expr {[get_ports -quiet $start] ne ""}]
+    if {$slack >= ($from_port ? $port_hold_margin_ps : $hold_margin_ps)} continue
+    lappend candidates [list [get_full_name $pin] $slack $from_port]
+  }
 
-# Shift-mode endpoints are listed by a session of their own, and this one
-# takes them in where functional setup leaves room.
-if {$mode eq "shift"} {
-  set handle [open $::env(ECO_LIST) w]
-  foreach candidate $candidates {
-    lassign $candidate name slack from_port
-    if {[get_ports -quiet $name] ne ""} continue
-    puts $handle [format "%-64s %8.1f %2d" $name $slack $from_port]
+  # Shift-mode endpoints are listed by a session of their own, and this one
+  # takes them in where functional setup leaves room.
+  if {$mode eq "shift"} {
+    set handle [open $::env(ECO_LIST) w]
+    foreach candidate $candidates {
+      lassign $candidate name slack from_port
+      if {[get_ports -quiet $name] ne ""} continue
+      puts $handle [format "%-64s %8.1f %2d" $name $slack $from_port]
+    }
+    close $handle
+    puts "eco_hold_pick: [llength $candidates] shift-mode endpoints listed"
+    exit 0
+  }
+  set listed [dict create]
+  set handle [open $::env(ECO_SHIFT_LIST)]
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] == 3} { lappend candidates $line }
   }
   close $handle
-  puts "eco_hold_pick: [llength $candidates] shift-mode endpoints listed"
-  exit 0
-}
-set listed [dict create]
-set handle [open $::env(ECO_SHIFT_LIST)]
-foreach line [split [read $handle] "\n"] {
-  if {[llength $line] == 3} { lappend candidates $line }
-}
-close $handle
-foreach candidate $candidates {
-  lassign $candidate name slack from_port
-  if {[dict exists $listed $name]} {
-    lassign [dict get $listed $name] other other_port
-    set slack [expr {min($slack, $other)}]
-    set from_port [expr {$from_port || $other_port}]
-  }
-  dict set listed $name [list $slack $from_port]
-}
-
-set hold_cell_room [expr {40 + $setup_margin_ps}]
-set picked   0
-set no_room  0
-set handle [open $::env(ECO_LIST) w]
-dict for {name values} $listed {
-  lassign $values slack from_port
-  if {[get_ports -quiet $name] ne ""} continue
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {[llength $pin] != 1} { set pin [get_pins -quiet $name] }
-  if {[llength $pin] != 1} { error "eco_hold_pick: endpoint $name not found" }
-  set setup [get_property $pin slack_max]
-  if {$setup < $hold_cell_room} {
-    incr no_room
-    puts "eco_hold_pick: [get_full_name $pin] left, hold [format %.1f $slack] ps with setup [format %.1f $setup] ps"
-    continue
+  foreach candidate $candidates {
+    lassign $candidate name slack from_port
+    if {[dict exists $listed $name]} {
+      lassign [dict get $listed $name] other other_port
+      set slack [expr {min($slack, $other)}]
+      set from_port [expr {$from_port || $other_port}]
+    }
+    dict set listed $name [list $slack $from_port]
   }
 
-  # Slower cell on failing and port paths
-  set cell [expr {$slack < 0 || $from_port ? "slow" : "fast"}]
-  puts $handle [format "%-64s %8.1f %8.1f %s" [get_full_name $pin] $slack $setup $cell]
-  incr picked
-}
-close $handle
+  set hold_cell_room [expr {40 + $setup_margin_ps}]
+  set picked   0
+  set no_room  0
+  set handle [open $::env(ECO_LIST) w]
+  dict for {name values} $listed {
+    lassign $values slack from_port
+    if {[get_ports -quiet $name] ne ""} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} { set pin [get_pins -quiet $name] }
+    if {[llength $pin] != 1} { error "eco_hold_pick: endpoint $name not found" }
+    set setup [get_property $pin slack_max]
+    if {$setup < $hold_cell_room} {
+      incr no_room
+      puts "eco_hold_pick: [get_full_name $pin] left, hold [format %.1f $slack] ps with setup [format %.1f $setup] ps"
+      continue
+    }
 
-set handle [open $report_dir/eco_hold_pick.txt w]
-puts $handle [format "%-8s %10s %10s" corner "WNS ps" "hold ps"]
-foreach corner $repair_corners {
-  puts $handle [format "%-8s %10.1f %10.1f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    # Slower cell on failing and port paths
+    set cell [expr {$slack < 0 || $from_port ? "slow" : "fast"}]
+    puts $handle [format "%-64s %8.1f %8.1f %s" [get_full_name $pin] $slack $setup $cell]
+    incr picked
+  }
+  close $handle
+
+  set handle [open $pick_report w]
+  puts $handle [format "%-8s %10s %10s" corner "WNS ps" "hold ps"]
+  foreach corner $repair_corners {
+    puts $handle [format "%-8s %10.1f %10.1f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  puts $handle [format "%-28s %10d" "endpoints picked" $picked]
+  puts $handle [format "%-28s %10d" "endpoints without room" $no_room]
+  close $handle
+  puts "eco_hold_pick: $picked endpoints picked in both modes, $no_room without setup room"
 }
-puts $handle [format "%-28s %10d" "endpoints picked" $picked]
-puts $handle [format "%-28s %10d" "endpoints without room" $no_room]
-close $handle
-puts "eco_hold_pick: $picked endpoints picked in both modes, $no_room without setup room"
 
 # ------------------------------------------------------------------------------
 # Nets over the slew limit
@@ -314,7 +325,7 @@ foreach net [get_nets *] {
 }
 close $handle
 
-set handle [open $report_dir/eco_hold_pick.txt a]
+set handle [open $pick_report a]
 puts $handle [format "%-28s %10d" "nets over slew limit" $slow]
 puts $handle [format "%-28s %10d" "of those without setup room" $no_setup]
 close $handle

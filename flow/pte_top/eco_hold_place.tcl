@@ -4,11 +4,16 @@
 
 source flow/pte_top/settings.tcl
 source $flow_dir/back_settings.tcl
+source $flow_dir/eco_settings.tcl
 source $flow_dir/libraries.tcl
 source $flow_dir/geometry.tcl
 
 set_thread_count $thread_count
-read_db $build_dir/grt_hold.odb
+# The second slew round starts from the first round's global route and
+# names its buffers apart.
+set base_db     [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "$build_dir/grt_hold.odb"}]
+set slew_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_slew"}]
+read_db $base_db
 read_kit_liberty_corners $repair_corners
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -17,7 +22,7 @@ set_kit_parasitics
 
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
-if {![grt::have_routes]} { error "eco_hold_place: grt_hold.odb holds no global routes" }
+if {![grt::have_routes]} { error "eco_hold_place: $base_db holds no global routes" }
 
 # ------------------------------------------------------------------------------
 # Incremental global route
@@ -64,8 +69,8 @@ foreach line [split [read $handle] "\n"] {
   }
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
-  set buffer [odb::dbInst_create $block $slew_master eco_slew_$slew_count]
-  set buffer_net [odb::dbNet_create $block eco_slew_net_$slew_count]
+  set buffer [odb::dbInst_create $block $slew_master ${slew_prefix}_$slew_count]
+  set buffer_net [odb::dbNet_create $block ${slew_prefix}_net_$slew_count]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
@@ -81,7 +86,7 @@ foreach line [split [read $handle] "\n"] {
   incr slew_count
 }
 close $handle
-if {$missing} { error "eco_hold_place: $missing listed slew pins not found in grt_hold.odb" }
+if {$missing} { error "eco_hold_place: $missing listed slew pins not found in $base_db" }
 puts "eco_hold_place: $slew_count slew buffers"
 
 # ------------------------------------------------------------------------------
@@ -93,7 +98,8 @@ set slow_master     [$db findMaster [lindex $hold_cells 2]]
 set fast_master     [$db findMaster [lindex $hold_cells 1]]
 set hold_cell_count 0
 set missing         0
-set handle [open $::env(ECO_LIST)]
+set hold_list [expr {[info exists ::env(ECO_LIST)] ? $::env(ECO_LIST) : ""}]
+set handle [open [expr {$hold_list eq "" ? "/dev/null" : $hold_list}]]
 foreach line [split [read $handle] "\n"] {
   if {[llength $line] != 4} continue
   lassign $line name slack setup cell
@@ -118,7 +124,7 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
-if {$missing} { error "eco_hold_place: $missing listed endpoints not found in grt_hold.odb" }
+if {$missing} { error "eco_hold_place: $missing listed endpoints not found in $base_db" }
 
 global_connect
 legalize eco_hold
