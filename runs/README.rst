@@ -85,6 +85,8 @@ T17  pte_top   8065775, P20    sign-off      0.0       0            +8.2     0  
 T18  pte_top   8065775, P20    ECO and       0.0       0            +8.9     0         0      not kept    T-R
                 views           final, flow
                                 reports
+T19  pte_top   8065775, P20    sign-off      0.0       0            +7.8     0         0      77,508      T-S
+                views           without lvs
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -127,4 +129,5 @@ T-O     ``pte_top_route_p20_views.rst``
 T-P     ``pte_top_route_repeaters_kept.rst``
 T-Q     ``pte_top_route_grid_centred.rst``
 T-R     ``pte_top_route_input_slew.rst``
+T-S     ``pte_top_eco_second_slew.rst``
 ======  =========================================

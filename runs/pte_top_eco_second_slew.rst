@@ -58,9 +58,17 @@ Sign-off, every check but lvs, with ``--record``::
             pte_top:electrical:slew/*: remove the row
     PASS  slack        39 of 39 items passed, 178 s
 
-No slew, capacitance or fanout item fails at any corner in either mode,
-and the electrical check failed only on the pending row for the slew
-pins, which the run no longer needs. The row was removed.
+No slew or capacitance item fails at any corner in either mode. The
+worst slew is 291.3 ps at SS, at the input of the second round's first
+buffer. The electrical check failed only on the pending row for the slew
+pins, which the run no longer needs. The row was removed (commit
+cda2cbe), and a run of the electrical check alone on T19 then passed::
+
+    PASS  electrical   13 of 13 items passed, 74 s
+
+The other 27 checks of the full run passed, among them slack (setup
+0.0 ps at SS on a borrowing lockup latch, hold +7.8 ps at FF), ir
+(1.78% VDD and 1.76% VSS), drc and mutants (28 of 30).
 
 The table below compares T19 with T17 and T18.
 
