@@ -47,7 +47,7 @@ The others are ``pool_return[7]`` (325.5 ps, buffered in the south strip
 on a path that crosses no partition), the input of a first-round buffer
 on another pool return (305.6 ps, buffered beside its driver) and the
 scan enable of ``u_station2``'s skid gate (320.7 ps). The global route
-had no overflow. The detailed route ended with no marker after 29 passes
+had no overflow. The detailed route ended with no marker after 30 passes
 in 43 min 45 s, against 40 min for T18's ECO route. The threshold swap
 changed 74 cells.
 
