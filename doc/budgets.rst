@@ -99,8 +99,11 @@ then drives the station side.
 =================
 
 In the scan shift mode ``clk`` runs at 10 ns and every input and output has
-the top's shift budget of 3.0 ns. ``scan_en`` and ``test_mode`` are held at
-1 in that mode and at 0 in the functional mode.
+the top's shift budget of 3.0 ns. ``scan_en`` is one of those inputs, timed
+against the shift clock at the partition and at the top, so that its paths
+to the scan flops and to the clock gates' test enables are checked.
+``test_mode`` is held at 1 in that mode. Both are held at 0 in the
+functional mode.
 
 6 Status
 ========

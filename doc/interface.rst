@@ -46,12 +46,12 @@ shift      10 ns       both clocks while ``scan_en`` is 1
 2.2 Core reset
 --------------
 
-``rst_n`` resets the core domain. It is asserted asynchronously and released
-through a two-stage synchronizer followed by one reset register. Let edge 1 be
-the first ``clk`` rising edge at which ``rst_n`` is high. A MAC RX beat,
-credit or TX ready value sampled on edge 4 or later is taken. One sampled on
-edge 3 or earlier is ignored. While the core domain is in reset the outputs
-are as follows.
+``rst_n`` resets the core domain. It takes effect at the second ``clk`` edge
+after it falls, and it is released through a two-stage synchronizer followed
+by one reset register. Let edge 1 be the first ``clk`` rising edge at which
+``rst_n`` is high. A MAC RX beat, credit or load, or TX ready value sampled
+on edge 4 or later is taken. One sampled on edge 3 or earlier is ignored.
+While the core domain is in reset the outputs are as follows.
 
 =====================  ==========================
 Output                 Value during a core reset
@@ -74,10 +74,14 @@ reset (section 6.3).
 ``hresetn`` resets the fabric domain (the AHB-Lite target). It is asserted
 asynchronously and released through a two-stage synchronizer followed by one
 reset register, so an AHB address phase sampled on the fourth ``hclk`` edge
-after ``hresetn`` is seen high, or later, is taken. A fabric reset alone
-leaves all core traffic untouched. A register access whose request had
-already been handed to the core domain completes there exactly once. The
-fabric domain does not wait for its response.
+after ``hresetn`` is seen high, or later, is taken. From the moment
+``hresetn`` falls until it rises, ``ahb_hreadyout`` is high. A fabric reset
+alone leaves all core traffic untouched. An access is handed to the core
+domain at the end of its first data-phase cycle. A register access whose
+request had already been handed over completes there exactly once, and the
+fabric domain does not wait for its response. A write whose data phase a
+fabric reset cuts before then is dropped, and the register keeps its old
+value.
 
 2.4 Register crossing and resets
 --------------------------------
@@ -168,9 +172,13 @@ Port                                 Dir    Width  Function
 ``ahb_hrdata``                       out    32     read data
 ===================================  =====  =====  =========================================
 
-The MAC RX client has no ready, because the MAC cannot be stalled. The TX
-client carries only one-beat grant frames, so it has no empty or error
-signal. The MAC appends the frame check sequence.
+The MAC RX client has no ready, because the MAC cannot be stalled. While
+``macN_rx_valid`` is low the other RX inputs are ignored, and
+``macN_rx_empty`` is read only on an eop beat. The beats of a frame may be
+separated by cycles with ``macN_rx_valid`` low. Beats without sop outside any
+frame are ignored and counted nowhere. The TX client carries only one-beat
+grant frames, so it has no empty or error signal. The MAC appends the frame
+check sequence.
 
 3.2 Partition ports
 -------------------
@@ -284,12 +292,19 @@ or more than 64, its payload ends before BEATS beats or goes on after them,
 or ``mac_rx_error`` is set on any of its beats. A malformed frame is a
 protocol error of its sender (section 6.4), except that a data frame whose
 EPOCH is not its sender's current epoch is stale, and its faults are not
-errors. A malformed data frame is cut at the first beat where the fault is
-seen. Beats before it have landed, and that beat and all later beats of the
-frame are dropped. A payload that goes on after BEATS beats is seen at its
-first extra beat, so its BEATS beats land before the sender is halted. A sop
-inside an open frame is a fault of the open frame, seen at that beat, which
-starts the new frame.
+errors. The EPOCH is compared in the cycle in which the fault is seen, with
+the epoch that every earlier event and the drops and adds of that cycle
+leave (section 6.7). A frame whose header was accepted is therefore stale at
+a fault seen after a command has advanced its sender's epoch, and a data
+header right behind a frame whose fault halted its sender is compared with
+the epoch that the halt left. A malformed data frame is cut at the first
+beat where the fault is seen. Beats before it have landed, and that beat
+and all later beats of the frame are dropped. A payload that goes on after
+BEATS beats is seen at its first extra beat, so its BEATS beats land before
+the sender is halted. A sop inside an open frame is a fault of the open
+frame, seen at that beat, which starts the new frame. A data frame whose
+BEATS payload beats end without eop is still open, so the next sop is such a
+fault.
 
 5 Descriptor and grant-state words
 ==================================
@@ -373,9 +388,10 @@ state, so a drop and add in one command advances the epoch by two. The
 epoch wraps from 255 to 0.
 
 An epoch is never reused while a frame that carries it can still arrive.
-One event advances an epoch by at most three (drop, add and halt in one
-cycle), so software issues at most 85 commands to a sender within the
-longest lifetime of a frame on the link.
+A command advances an epoch by at most four (drop, add, halt and reset in
+one cycle), and one more halt can fall between two commands, so software
+issues at most 50 commands to a sender within the longest lifetime of a
+frame on the link.
 
 Writing ``EPOCH_BASE`` loads every sender's epoch with the written value.
 After a core reset software must write it, before the first add, with a
@@ -407,7 +423,7 @@ and add that arrives after it is queued for the new context. Software that
 re-initializes a sender must allow for that, or wait until the sender's
 earlier announcements have drained. An announcement to a DISABLED or HALTED sender is a
 hint. It is dropped and counted in ``HINT_COUNT``. A ninth descriptor, while
-eight are queued, is a protocol error.
+eight are queued (section 7.2), is a protocol error.
 
 A protocol error is one of: a malformed frame from a known sender, a ninth
 descriptor, or a data frame with the current epoch that fails a check of
@@ -442,7 +458,10 @@ Events for one sender that meet in one cycle take effect in the order
 command, protocol error, sender reset, announcement. Each later event sees
 the state that the earlier ones left. For example, an announcement in the
 cycle of a drop is a hint, and a protocol error of a data frame in the cycle
-of a drop and add is stale, because the add advanced the epoch.
+of a drop and add is stale, because the add advanced the epoch. A fault of a
+data frame and a NoC drop of its beats (section 8.3) are judged against the
+epoch that the drops and adds of their cycle leave, so a halt is never
+applied to a sender's new context for a frame of an earlier epoch.
 
 7 Grant scheduling
 ==================
@@ -474,7 +493,9 @@ A sender has at most one message in progress. Its next message is not
 granted until every beat of the current one has landed and the next
 descriptor is loaded into both grant-state words. Descriptors are taken
 from the queue in the order of their announcements. A descriptor stays in
-its queue slot until its message has landed.
+its queue slot until its message has landed. A message's slot is free for
+an announcement that reaches ``macN_rx`` 8 or more cycles after the
+message's last payload beat.
 
 7.3 Weighted round robin
 ------------------------
@@ -483,7 +504,8 @@ One sender is picked in each cycle among the eligible ones, in one cycle
 from flops only. Senders are served in index order, wrapping from 63 to 0.
 The sender at the head of the order receives up to ``WEIGHT`` picks in a row
 (a weight of 0 acts as 1) while it stays eligible, and the order then moves
-to the next eligible sender.
+to the next eligible sender. The length of a turn in progress when its
+sender's ``WEIGHT`` is written is free, and later turns use the new weight.
 
 7.4 Chunks
 ----------
@@ -517,7 +539,8 @@ A data header from a known sender is checked against the sender's state in
 this order:
 
 1. sender DISABLED, or EPOCH not current: stale, the frame is discarded and
-   its payload beats count in ``STALE_COUNT``;
+   its payload beats (BEATS if its header is well formed, otherwise the
+   beats received) count in ``STALE_COUNT``;
 2. sender not RUNNING, OFFS not the next expected offset, BEATS more than
    the sender's outstanding beats, or OFFS + BEATS more than LENGTH:
    protocol error, the frame is discarded and the sender halted;
@@ -535,12 +558,13 @@ and four behind it), and the spine station holds 2 more. The NoC must keep ``noc
 in any 260 consecutive cycles. Under that rule no beat is ever dropped, at
 full line rate. Beyond it, a beat that finds no room is dropped, the rest of
 its frame is dropped, and every dropped beat counts in ``NOC_DROP_COUNT``.
-The sender is halted if the frame's epoch is still current, and its beats
-that did not land are returned with the halt. Such a halt does not count in
-``ERROR_COUNT``. Beats already issued stay written, and a beat is never
-written in part. A later frame of the same sender whose header was checked
-before the halt took effect (at most the next frame) still lands, after the
-gap that the dropped beats left.
+The sender is halted if the frame's epoch is still current after the drops
+and adds of the cycle in which the beat is dropped (section 6.7), and its
+beats that did not land are returned with the halt. Such a halt does not
+count in ``ERROR_COUNT``. Beats already issued stay written, and a beat is
+never written in part. A later frame of the same sender whose header was
+checked before the halt took effect (at most the next frame) still lands,
+after the gap that the dropped beats left.
 
 9 Occupancy pool
 ================
@@ -557,9 +581,12 @@ low) are ignored. A load (``occ_valid`` with ``occ_load`` high) while
 ``occ_request``. A load while ``occ_request`` is 0 is ignored. The memory
 system answers each rise of ``occ_request`` with exactly one load of the
 landing buffer's actual free count, counting beats still in the NoC and the
-spine stations as used, and then resumes incremental credits. It sends no
-load at any other time, because a load still on its way at a core reset
-would be taken as the answer.
+spine stations as used, and then resumes incremental credits. The memory
+system sends this load so that it is sampled on edge 4 or later after
+``rst_n`` rises (section 2.2). An earlier load is ignored and is not asked
+for again. It sends no load at any other time, because an unasked load
+still on its way at a core reset would be taken as the answer if it were
+sampled on edge 4 or later.
 
 Credits, returns and debits of one cycle are all applied in that cycle. The
 memory system never reports more than 65,535 free beats, and under the
@@ -568,7 +595,7 @@ saturation rule. The
 debit loop L, from a pick to the first pick that sees its debit in
 ``pool_room``, is 3 cycles. The reset value of ``POOL_RESERVE``, 1,280
 beats, covers the 4L - 1 = 11 chunks (704 beats) that four ports can pick
-before their debits are seen.
+before their debits are seen. ``POOL_RESERVE`` must be at least 704.
 
 10 Register map
 ===============
@@ -592,7 +619,8 @@ address in a port's space that names no register reads as zero and ignores
 writes. Writes to read-only registers are ignored and receive OKAY. All
 registers are in the core domain and are reset by ``rst_n``. Register types
 are RO (read only), RW (read and write), WO (write only, reads 0) and WC
-(read only, cleared by any write). Accesses take wait states while
+(read only, cleared by any write). Bits outside a register's fields read as
+0 and are ignored on writes. Accesses take wait states while
 they cross into the core domain. IDLE and BUSY transfers receive a
 zero-wait OKAY.
 
@@ -607,7 +635,7 @@ Offset   Name              Type  Reset        Fields
 0x000    ``ID``            RO    0x50544531   identification
 0x004    ``SCRATCH``       RW    0x00000000   no function
 0x008    ``POOL_FREE``     RO    0            15:0 free count
-0x00C    ``POOL_RESERVE``  RW    1280         15:0 reserve in beats
+0x00C    ``POOL_RESERVE``  RW    1280         15:0 reserve in beats (section 9)
 0x010    ``POOL_STATUS``   RO    1            0 ``occ_request``
 =======  ================  ====  ===========  ====================================
 
@@ -672,7 +700,8 @@ Path                                           Figure       Bound  Design
 =============================================  ===========  =====  ======
 payload beat at ``macN_rx`` to its write       data         10     6
 request at ``nocN_wr``
-credit at ``occ_*`` to the pick that sees it   occupancy    5      3
+credit or load at ``occ_*`` to the pick that   occupancy    5      3
+sees it
 announcement at ``macN_rx`` to the first beat  grant        12     8
 of its grant at ``macN_tx``
 grant pick among 64 senders                    pick         1      1
@@ -733,7 +762,9 @@ update of a counter in one cycle               in the same cycle
                                                grant already computed is sent, and its data is stale
 AHB access during a core reset                 ERROR (section 2.4)
 AHB access at the edge of a fabric reset       taken or ignored; if taken and handed to the core,
-                                               it completes there exactly once
+                                               it completes there exactly once, and a write cut
+                                               before then leaves its register unchanged
+                                               (section 2.3)
 two ports picking in one cycle                 both debits are applied; the reserve covers the
                                                unseen picks
 =============================================  ======================================================

@@ -331,9 +331,10 @@ to S4, and found the following in addition.
 2. A load while ``occ_request`` is 0 must not set the free count, since the
    memory system cannot see the debits in flight. Ignoring it is not enough
    either. A load sent unasked can still be on its way when a core reset
-   raises ``occ_request``. It is then taken as the answer, although it was
-   measured before beats that landed after it. The memory system must
-   therefore send a load only in answer to a rise of ``occ_request``.
+   raises ``occ_request``. If it is sampled on edge 4 or later after
+   ``rst_n`` rises, it is taken as the answer, although it was measured
+   before beats that landed after it. The memory system must therefore send
+   a load only in answer to a rise of ``occ_request``.
 
 3. An add of a sender that is not DISABLED must either change nothing or
    also return the sender's outstanding beats. Clearing the sender without
@@ -372,9 +373,10 @@ The models rest on the rules below, which the specification must state.
 
 1. An epoch value is never reused while a grant or data frame that carries
    it can still arrive. With 8 bits, a sender's epoch advances fewer than
-   256 times within the longest lifetime of a frame on the link. A drop and
-   add advances it by two and a halt can follow any command, so software
-   applies at most 85 commands to one sender within that time.
+   256 times within the longest lifetime of a frame on the link. A command
+   advances it by at most four in its own cycle (drop, add, halt and reset)
+   and a halt can follow any command, so software applies at most 50
+   commands to one sender within that time.
 
 2. After a core reset, software writes ``EPOCH_BASE`` before any command,
    while every sender is DISABLED. No value that the senders' epochs reach
@@ -417,10 +419,12 @@ The models rest on the rules below, which the specification must state.
     ``occ_request`` is 0 is ignored.
 
 11. The memory system sends one load for each rise of ``occ_request`` and no
-    load at any other time. Its ``occ_beats`` counts as used every beat
-    already written, including beats still in the NoC and the spine station.
-    Credits and loads reach the pool in the order in which the memory system
-    sent them.
+    load at any other time. The load is sampled on edge 4 or later after
+    ``rst_n`` rises (interface specification, section 2.2), because an
+    earlier one is ignored and not asked for again. Its ``occ_beats`` counts
+    as used every beat already written, including beats still in the NoC and
+    the spine station. Credits and loads reach the pool in the order in which
+    the memory system sent them.
 
 12. Events of one sender in one cycle are applied in sequence, each seeing
     the state that the earlier ones left. The protocol model applies them in

@@ -82,25 +82,33 @@ that includes them is an estimate.
 
 The design has two modes, each with its own SDC. In ``func`` mode
 ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In ``shift``
-mode ``scan_en`` is 1 and both clocks run at 100 MHz. Full scan is used, so
-every flop except those of the reset and CDC synchronizers is a scan flop.
+mode both clocks run at 100 MHz and ``test_mode`` is held at 1. In that
+mode ``scan_en`` is timed as an input against the shift clock, with the
+shift budget of 3000 ps of the 10 ns cycle, at both levels, so that its
+paths to the scan flops and to the clock gates' test enables are checked.
+Full scan is used, so every flop except those of the reset and CDC
+synchronizers is a scan flop.
 
 2.3 Resets
 ----------
 
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Each is
-asserted asynchronously and released through a ``pte_reset_sync`` and one
-reset register in the spine. The partitions receive a registered
-synchronous reset from the spine, because the ASAP7 scan flops have no
-asynchronous reset. In test mode the synchronizers are bypassed and both
-resets act directly.
+released through a ``pte_reset_sync`` and one reset register in the spine.
+``hresetn`` is asserted asynchronously and acts at once. ``rst_n`` takes
+effect at the second ``clk`` edge after it falls, because it passes through
+the reset register. The partitions receive a registered synchronous reset
+from the spine, because the ASAP7 scan flops have no asynchronous reset. In
+test mode the synchronizers are bypassed and both resets act directly.
+During a fabric reset ``ahb_hreadyout`` is high, and a write cut before its
+request leaves for the core is dropped (interface section 2.3).
 
 A reset of one domain leaves the other domain working. During a core reset
 the MAC TX and NoC outputs are idle, ``occ_request`` is 1, and RX beats,
-credits and TX ready are ignored. The state after a core reset is given in
-interface section 2.2. The minimum low time of each reset is 16 ``clk``
-cycles and 8 ``hclk`` cycles (20 ns), long enough for both synchronizers,
-the reset register, and the register handshake that the reset must clear.
+credits, loads and TX ready are ignored. The state after a core reset is
+given in interface section 2.2. The minimum low time of each reset is 16
+``clk`` cycles and 8 ``hclk`` cycles (20 ns), long enough for both
+synchronizers, the reset register, and the register handshake that the
+reset must clear.
 
 2.4 Register crossing
 ---------------------
@@ -241,11 +249,12 @@ not HALTED, change nothing, not even the epoch. A drop always takes effect.
 
 Events of one sender in one cycle are applied in this order: the command's
 drops and then its adds, the protocol errors of that cycle, the command's
-sender resets, and last the announcements. Data checks of that cycle are
-made after the drops and adds, so a data frame that would fail them in the
-cycle of a drop and add carries an old epoch and is stale. An error and a
-sender reset in one cycle leave a RUNNING sender STOPPED, with its epoch
-advanced twice.
+sender resets, and last the announcements. Data checks, frame faults and
+NoC drops of that cycle are judged after the drops and adds, so a data frame
+that would fail them in the cycle of a drop and add carries an old epoch, is
+stale and halts nothing. A halt is never applied to a context newer than
+the frame that caused it. An error and a sender reset in one cycle leave a
+RUNNING sender STOPPED, with its epoch advanced twice.
 
 4.3 Epochs
 ----------
@@ -278,9 +287,8 @@ RUNNING. An announcement to a DISABLED or HALTED sender is a hint, dropped
 and counted. A ninth descriptor, a malformed frame from a known sender, and
 a data frame of the current epoch that fails the checks are protocol errors.
 A protocol error halts a STOPPED or RUNNING sender and only counts for a
-DISABLED or HALTED one. The checks use no epoch of a malformed frame, so it
-is an error of the sender's current context even when its header holds an
-old epoch.
+DISABLED or HALTED one. A malformed data frame whose EPOCH is not current is
+stale (interface section 4.5).
 
 4.5 Scheduling
 --------------
@@ -327,10 +335,11 @@ progress, the check of OFFS + BEATS against LENGTH is implied by the offset
 and outstanding checks and is kept as a guard. Beats land at ((BASE + OFFS
 + i) mod 2^42) x 64 with all byte enables set, except on the eop beat, where
 the last ``mac_rx_empty`` bytes are disabled. A frame that is cut lands the
-beats before the fault. A payload that goes on past BEATS is seen at beat
-BEATS − 1, whose eop is missing, so that beat is the first one dropped. When
-the last beat of a message lands, its slot is freed and the next
-descriptor, if any, is loaded.
+beats before the fault. A payload whose beat BEATS has no eop is seen at the
+next beat, whether an extra beat or a sop, so all BEATS beats land. An extra
+beat is the first one dropped, and a sop starts its own frame. When the last
+beat of a message lands, its slot is freed and the next descriptor, if any,
+is loaded.
 
 4.7 Returns of beats
 --------------------
@@ -347,8 +356,9 @@ is summed into ``pool_return``.
 Beyond the stall limit of interface section 8.3, a beat that finds the
 port's buffer full is dropped, the rest of its frame is dropped, every
 dropped beat counts in ``NOC_DROP_COUNT``, and the sender is halted if the
-frame's epoch is still current. The halt returns the frame's beats that did not land. It
-is not a protocol error and does not count in ``ERROR_COUNT``.
+frame's epoch is still current after the drops and adds of that cycle. The
+halt returns the frame's beats that did not land. It is not a protocol error
+and does not count in ``ERROR_COUNT``.
 
 Counters are 16 bits, stop at 0xFFFF and are cleared by any write (type WC).
 Reads do not clear them. An increment in
@@ -387,6 +397,7 @@ pick in cycle p + 3 sees it, so L is 3 cycles. A pick cannot see the picks
 of the two cycles before it, nor those of the other three ports in its own
 cycle. The reserve therefore covers 4L − 1 = 11 chunks (704 beats), and the
 reset value of ``POOL_RESERVE``, 1,280 beats, leaves 576 beats of margin.
+Software never sets it below 704 (interface section 9).
 
 5.3 Load exchange
 -----------------
@@ -395,9 +406,13 @@ After a core reset the free count is 0 and ``occ_request`` is 1, because
 the pool no longer knows how much of the landing buffer holds beats written
 before the reset. Incremental credits are ignored while ``occ_request`` is
 1. The memory system answers with one load of its actual free count, which
-sets the count and clears ``occ_request``. A load while ``occ_request`` is 0
-is ignored, since the memory system cannot see the debits in flight. No
-pick is possible before the load.
+sets the count and clears ``occ_request``. ``occ_request`` rises at the
+second ``clk`` edge of the reset, but a load sampled before edge 4 after
+``rst_n`` rises is ignored like any occupancy input and is not asked for
+again, so the memory system sends its answer to be sampled on edge 4 or
+later (interface section 2.2). A load while ``occ_request`` is 0 is
+ignored, since the memory system cannot see the debits in flight. No pick is
+possible before the load.
 
 6 Latency budget
 ================
@@ -412,8 +427,8 @@ Path                            Bound  Stages                                   
 MAC RX payload beat to NoC      10     RX register, classify, two issuer stages (word 1     6       4
 write request                          read and check for the header), ``wr_*`` register,
                                        station register
-Credit at the south pins to     5      credit register, pool free and room register,        3       2
-every scheduler                        partition input register, pick
+Credit or load at the south     5      credit register, pool free and room register,        3       2
+pins to every scheduler                partition input register, pick
 Announcement to first grant     12     RX register, classify, queue write and word load,    8       4
 TX beat                                eligibility and pick, pick register, word 0 read,
                                        grant compute, TX register
