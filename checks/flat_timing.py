@@ -15,7 +15,11 @@ SCRIPT = pathlib.Path(__file__).with_name("flat_timing.tcl")
 STITCHER = pathlib.Path(__file__).with_name("spef_stitch.py")
 INSTANCES = ["u_port0", "u_port1", "u_port2", "u_port3"]
 BUSES = ["far_write", "near_write", "pool_room", "debit_return", "credits",
-         "register_bus", "mac_rx", "mac_tx", "all"]
+         "register_bus", "mac_rx", "mac_tx", "scan_enable", "all"]
+
+# The functional mode holds scan_en at 0, so the scan enable is timed in
+# the shift mode alone
+TIMED_IN = {"scan_enable": "shift"}
 RESULT = re.compile(r"^FLAT (\S+) (\S+) (\S+) (setup|hold) (\S+) (\d+) (\S+)$")
 SPEF_WARNING = re.compile(r"^Warning \d+: \S+\.spef line \d+, (.*)$")
 
@@ -162,10 +166,10 @@ def main():
                 for check in ("setup", "hold"):
                     slack, endpoint = rows[(bus, check)]
                     if slack is None:
-                        # The shift mode times no path through the functional
-                        # buses; func must time every one of them.
+                        # Each bus must be timed in its own mode and may be
+                        # untimed in the other
                         cells.append("none")
-                        if mode == "func":
+                        if mode == TIMED_IN.get(bus, "func"):
                             failures.append(f"{mode} {corner} {bus}: no timed {check} path")
                         continue
                     cells.append(f"{slack:.1f}")

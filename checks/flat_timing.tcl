@@ -96,6 +96,7 @@ set buses {
   register_bus  {pins {u_port*/reg_*}                        ports {}}
   mac_rx        {pins {u_port*/mac_rx_*}                     ports {mac*_rx_*}}
   mac_tx        {pins {u_port*/mac_tx_*}                     ports {mac*_tx_*}}
+  scan_enable   {pins {u_port*/scan_en}                      ports {scan_en}}
 }
 
 proc worst {through delay} {

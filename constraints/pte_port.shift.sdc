@@ -28,9 +28,10 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode holds scan_en high: every scan flop takes SI, and every clock
-# gate passes the clock through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the scan flops and clock gates
+# are timed against the shift clock with the shift budget of every input.
+# The functional paths are then timed here too, with the same hold as in
+# the functional mode.
 
 # Shift mode holds test_mode high, as the tester does for the whole scan
 # session, so that test bypasses are in the state that shift sees.

@@ -19,8 +19,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Every scan flop takes its scan input in this mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed against the shift clock with the shift
+# budget, like the scan inputs. The functional paths are then timed here
+# too, at the 10 ns shift period.
 # Resets come straight from the pins past their synchronizers in test.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -53,7 +54,7 @@ set core_edge   [at_mean_arrival clk]
 set fabric_edge [at_mean_arrival hclk]
 
 # Core clock ports, resets and scan
-set core_inputs  [get_ports -filter "direction == input" {mac* noc* occ* scan_in* rst_n}]
+set core_inputs  [get_ports -filter "direction == input" {mac* noc* occ* scan_in* scan_en rst_n}]
 set core_outputs [get_ports -filter "direction == output" {mac* noc* occ* scan_out*}]
 set_input_delay  {*}$core_edge -max 3000 $core_inputs
 set_input_delay  {*}$core_edge -min 0    $core_inputs

@@ -17,13 +17,16 @@ source $::env(FLOW_DIR)/pte_port/settings.tcl
 # write_timing_model counts the clock port's driving cell into every arc
 # (about 25 ps), so the views are timed from a copy of the functional
 # constraints without set_driving_cell. The copy keeps the case analysis of
-# the functional mode, which the top times.
+# test_mode and drops that of scan_en, so that the views carry the scan
+# enable's arcs for the top's shift mode. The top's functional mode holds
+# scan_en at 0 and so disables them.
 set source_file [open $::env(FUNC_SDC)]
 set source_text [string map [list "\\\n" " "] [read $source_file]]
 close $source_file
 set kept {}
 foreach line [split $source_text "\n"] {
     if {[regexp {^\s*set_driving_cell\M} $line]} continue
+    if {[regexp {^\s*set_case_analysis\s.*scan_en} $line]} continue
     lappend kept $line
 }
 set views_sdc $views_dir/pte_port.sdc

@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment M2-M6 0.25
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 set block  [ord::get_db_block]
 set record [open $report_dir/6_4_eco.txt a]

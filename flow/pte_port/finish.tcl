@@ -19,7 +19,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
 # Hand-off files

@@ -15,14 +15,15 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set ::clock_tree_built 0
 read_sdc $::env(FUNC_SDC)
 
-# The flow leaves scan_en and test_mode free, where sign-off holds them by
-# case analysis, so that the scan enable net is buffered and the shift paths
-# are timed and repaired with the functional ones.
+# The flow leaves scan_en and test_mode free, where sign-off's functional
+# mode holds them by case analysis, so that the scan enable net is buffered
+# and the shift paths are timed and repaired with the functional ones.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# The scan enable settles within the 10 ns shift cycle, where sign-off's shift
-# mode times it. Here its net only needs its slew repaired.
-set_false_path -from [get_ports scan_en]
+# The scan enable has the whole 10 ns shift cycle to settle, which the shift
+# mode times, so its setup is left out here. Its hold budget is the same in
+# both modes and stays timed.
+set_false_path -setup -from [get_ports scan_en]
 
 estimate_parasitics -placement
 

@@ -14,7 +14,7 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
 # Global route

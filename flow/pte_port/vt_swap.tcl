@@ -13,7 +13,7 @@ source $::env(FLOW_DIR)/pte_port/settings.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 foreach corner [sta::scenes] {
     read_spef -corner $corner $::env(STAGE_SPEF_IN)

@@ -29,7 +29,7 @@ set far_nets [far_write_nets]
 foreach net $far_nets { $net setDoNotTouch 1 }
 puts "place: [llength $far_nets] far write nets kept free of repeaters"
 
-# scan_en and test_mode are held by case analysis in both modes, and repair
+# The functional mode holds scan_en and test_mode by case analysis, and repair
 # leaves a constant net alone, so scan_en would drive every scan flop and
 # clock gate from its port. Their case analysis is lifted for the electrical
 # repair and set again after it.

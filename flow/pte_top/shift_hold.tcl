@@ -23,8 +23,9 @@ set report_dir $build_dir/reports
 # Hold of the chains
 # ------------------------------------------------------------------------------
 
-# The functional constraints hold scan_en at 0, so the chains' hold is
-# repaired in a session of its own with the shift constraints.
+# The functional constraints hold scan_en at 0, so the hold of the chains
+# and of the scan enable is repaired in a session of its own with the shift
+# constraints.
 estimate_parasitics -placement
 set handle [open $report_dir/cts_shift.txt w]
 puts $handle [format "%-8s %-6s %10s %12s" round corner "hold ps" "hold TNS"]
