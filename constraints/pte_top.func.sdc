@@ -85,9 +85,11 @@ set_output_delay {*}$core_edge -min 0   [get_ports scan_out*]
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 
-# rst_n and hresetn are asserted asynchronously and released through the reset
-# synchronizers, so they have no clock. One core period bounds their arrival at
-# the synchronizers so that both domains see a reset within one cycle.
+# rst_n and hresetn clear their reset synchronizers at once and are released
+# through them, so they have no clock. hresetn holds the AHB target in reset
+# at once, and rst_n reaches the core through its reset registers at the
+# second clk edge. One core period bounds their arrival at the synchronizers
+# so that both domains see a reset within one cycle.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # Hold is not checked from an asynchronous reset input, whose release is
 # retimed by the synchronizer.

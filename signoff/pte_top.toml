@@ -77,12 +77,90 @@ reason = "request and response words held stable while their toggle crosses, and
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
 modes  = ["func"]
-reason = "asynchronous resets, asserted at once and released through the reset synchronizers of each domain"
+reason = "asynchronous resets, each released through its domain's reset synchronizer; hresetn holds the AHB target in reset at once, and rst_n resets the core at the second clk edge through the core reset registers"
 
 [[crossing]]
 scheme = "static"
-from   = ["u_port*.mac_tx_data", "u_port*.wr_addr", "u_port*.wr_be"]
-reason = "the partition drives its reserved grant-frame bytes, the low address bits and byte enable 0 from tie cells, so its views give these outputs a constant and no clock"
+from   = [
+    "u_port*.mac_tx_data[96]", "u_port*.mac_tx_data[97]", "u_port*.mac_tx_data[98]", "u_port*.mac_tx_data[99]", "u_port*.mac_tx_data[100]",
+    "u_port*.mac_tx_data[101]", "u_port*.mac_tx_data[102]", "u_port*.mac_tx_data[103]", "u_port*.mac_tx_data[104]", "u_port*.mac_tx_data[105]",
+    "u_port*.mac_tx_data[106]", "u_port*.mac_tx_data[107]", "u_port*.mac_tx_data[108]", "u_port*.mac_tx_data[109]", "u_port*.mac_tx_data[110]",
+    "u_port*.mac_tx_data[111]", "u_port*.mac_tx_data[112]", "u_port*.mac_tx_data[113]", "u_port*.mac_tx_data[114]", "u_port*.mac_tx_data[115]",
+    "u_port*.mac_tx_data[116]", "u_port*.mac_tx_data[117]", "u_port*.mac_tx_data[118]", "u_port*.mac_tx_data[119]", "u_port*.mac_tx_data[126]",
+    "u_port*.mac_tx_data[127]", "u_port*.mac_tx_data[138]", "u_port*.mac_tx_data[139]", "u_port*.mac_tx_data[140]", "u_port*.mac_tx_data[141]",
+    "u_port*.mac_tx_data[142]", "u_port*.mac_tx_data[143]", "u_port*.mac_tx_data[167]", "u_port*.mac_tx_data[168]", "u_port*.mac_tx_data[169]",
+    "u_port*.mac_tx_data[170]", "u_port*.mac_tx_data[171]", "u_port*.mac_tx_data[172]", "u_port*.mac_tx_data[173]", "u_port*.mac_tx_data[174]",
+    "u_port*.mac_tx_data[175]", "u_port*.mac_tx_data[176]", "u_port*.mac_tx_data[177]", "u_port*.mac_tx_data[178]", "u_port*.mac_tx_data[179]",
+    "u_port*.mac_tx_data[180]", "u_port*.mac_tx_data[181]", "u_port*.mac_tx_data[182]", "u_port*.mac_tx_data[183]", "u_port*.mac_tx_data[184]",
+    "u_port*.mac_tx_data[185]", "u_port*.mac_tx_data[186]", "u_port*.mac_tx_data[187]", "u_port*.mac_tx_data[188]", "u_port*.mac_tx_data[189]",
+    "u_port*.mac_tx_data[190]", "u_port*.mac_tx_data[191]", "u_port*.mac_tx_data[192]", "u_port*.mac_tx_data[193]", "u_port*.mac_tx_data[194]",
+    "u_port*.mac_tx_data[195]", "u_port*.mac_tx_data[196]", "u_port*.mac_tx_data[197]", "u_port*.mac_tx_data[198]", "u_port*.mac_tx_data[199]",
+    "u_port*.mac_tx_data[200]", "u_port*.mac_tx_data[201]", "u_port*.mac_tx_data[202]", "u_port*.mac_tx_data[203]", "u_port*.mac_tx_data[204]",
+    "u_port*.mac_tx_data[205]", "u_port*.mac_tx_data[206]", "u_port*.mac_tx_data[207]", "u_port*.mac_tx_data[208]", "u_port*.mac_tx_data[209]",
+    "u_port*.mac_tx_data[210]", "u_port*.mac_tx_data[211]", "u_port*.mac_tx_data[212]", "u_port*.mac_tx_data[213]", "u_port*.mac_tx_data[214]",
+    "u_port*.mac_tx_data[215]", "u_port*.mac_tx_data[216]", "u_port*.mac_tx_data[217]", "u_port*.mac_tx_data[218]", "u_port*.mac_tx_data[219]",
+    "u_port*.mac_tx_data[220]", "u_port*.mac_tx_data[221]", "u_port*.mac_tx_data[222]", "u_port*.mac_tx_data[223]", "u_port*.mac_tx_data[224]",
+    "u_port*.mac_tx_data[225]", "u_port*.mac_tx_data[226]", "u_port*.mac_tx_data[227]", "u_port*.mac_tx_data[228]", "u_port*.mac_tx_data[229]",
+    "u_port*.mac_tx_data[230]", "u_port*.mac_tx_data[231]", "u_port*.mac_tx_data[232]", "u_port*.mac_tx_data[233]", "u_port*.mac_tx_data[234]",
+    "u_port*.mac_tx_data[235]", "u_port*.mac_tx_data[236]", "u_port*.mac_tx_data[237]", "u_port*.mac_tx_data[238]", "u_port*.mac_tx_data[239]",
+    "u_port*.mac_tx_data[240]", "u_port*.mac_tx_data[241]", "u_port*.mac_tx_data[242]", "u_port*.mac_tx_data[243]", "u_port*.mac_tx_data[244]",
+    "u_port*.mac_tx_data[245]", "u_port*.mac_tx_data[246]", "u_port*.mac_tx_data[247]", "u_port*.mac_tx_data[248]", "u_port*.mac_tx_data[249]",
+    "u_port*.mac_tx_data[250]", "u_port*.mac_tx_data[251]", "u_port*.mac_tx_data[252]", "u_port*.mac_tx_data[253]", "u_port*.mac_tx_data[254]",
+    "u_port*.mac_tx_data[255]", "u_port*.mac_tx_data[256]", "u_port*.mac_tx_data[257]", "u_port*.mac_tx_data[258]", "u_port*.mac_tx_data[259]",
+    "u_port*.mac_tx_data[260]", "u_port*.mac_tx_data[261]", "u_port*.mac_tx_data[262]", "u_port*.mac_tx_data[263]", "u_port*.mac_tx_data[264]",
+    "u_port*.mac_tx_data[265]", "u_port*.mac_tx_data[266]", "u_port*.mac_tx_data[267]", "u_port*.mac_tx_data[268]", "u_port*.mac_tx_data[269]",
+    "u_port*.mac_tx_data[270]", "u_port*.mac_tx_data[271]", "u_port*.mac_tx_data[272]", "u_port*.mac_tx_data[273]", "u_port*.mac_tx_data[274]",
+    "u_port*.mac_tx_data[275]", "u_port*.mac_tx_data[276]", "u_port*.mac_tx_data[277]", "u_port*.mac_tx_data[278]", "u_port*.mac_tx_data[279]",
+    "u_port*.mac_tx_data[280]", "u_port*.mac_tx_data[281]", "u_port*.mac_tx_data[282]", "u_port*.mac_tx_data[283]", "u_port*.mac_tx_data[284]",
+    "u_port*.mac_tx_data[285]", "u_port*.mac_tx_data[286]", "u_port*.mac_tx_data[287]", "u_port*.mac_tx_data[288]", "u_port*.mac_tx_data[289]",
+    "u_port*.mac_tx_data[290]", "u_port*.mac_tx_data[291]", "u_port*.mac_tx_data[292]", "u_port*.mac_tx_data[293]", "u_port*.mac_tx_data[294]",
+    "u_port*.mac_tx_data[295]", "u_port*.mac_tx_data[296]", "u_port*.mac_tx_data[297]", "u_port*.mac_tx_data[298]", "u_port*.mac_tx_data[299]",
+    "u_port*.mac_tx_data[300]", "u_port*.mac_tx_data[301]", "u_port*.mac_tx_data[302]", "u_port*.mac_tx_data[303]", "u_port*.mac_tx_data[304]",
+    "u_port*.mac_tx_data[305]", "u_port*.mac_tx_data[306]", "u_port*.mac_tx_data[307]", "u_port*.mac_tx_data[308]", "u_port*.mac_tx_data[309]",
+    "u_port*.mac_tx_data[310]", "u_port*.mac_tx_data[311]", "u_port*.mac_tx_data[312]", "u_port*.mac_tx_data[313]", "u_port*.mac_tx_data[314]",
+    "u_port*.mac_tx_data[315]", "u_port*.mac_tx_data[316]", "u_port*.mac_tx_data[317]", "u_port*.mac_tx_data[318]", "u_port*.mac_tx_data[319]",
+    "u_port*.mac_tx_data[320]", "u_port*.mac_tx_data[321]", "u_port*.mac_tx_data[322]", "u_port*.mac_tx_data[323]", "u_port*.mac_tx_data[324]",
+    "u_port*.mac_tx_data[325]", "u_port*.mac_tx_data[326]", "u_port*.mac_tx_data[327]", "u_port*.mac_tx_data[328]", "u_port*.mac_tx_data[329]",
+    "u_port*.mac_tx_data[330]", "u_port*.mac_tx_data[331]", "u_port*.mac_tx_data[332]", "u_port*.mac_tx_data[333]", "u_port*.mac_tx_data[334]",
+    "u_port*.mac_tx_data[335]", "u_port*.mac_tx_data[336]", "u_port*.mac_tx_data[337]", "u_port*.mac_tx_data[338]", "u_port*.mac_tx_data[339]",
+    "u_port*.mac_tx_data[340]", "u_port*.mac_tx_data[341]", "u_port*.mac_tx_data[342]", "u_port*.mac_tx_data[343]", "u_port*.mac_tx_data[344]",
+    "u_port*.mac_tx_data[345]", "u_port*.mac_tx_data[346]", "u_port*.mac_tx_data[347]", "u_port*.mac_tx_data[348]", "u_port*.mac_tx_data[349]",
+    "u_port*.mac_tx_data[350]", "u_port*.mac_tx_data[351]", "u_port*.mac_tx_data[352]", "u_port*.mac_tx_data[353]", "u_port*.mac_tx_data[354]",
+    "u_port*.mac_tx_data[355]", "u_port*.mac_tx_data[356]", "u_port*.mac_tx_data[357]", "u_port*.mac_tx_data[358]", "u_port*.mac_tx_data[359]",
+    "u_port*.mac_tx_data[360]", "u_port*.mac_tx_data[361]", "u_port*.mac_tx_data[362]", "u_port*.mac_tx_data[363]", "u_port*.mac_tx_data[364]",
+    "u_port*.mac_tx_data[365]", "u_port*.mac_tx_data[366]", "u_port*.mac_tx_data[367]", "u_port*.mac_tx_data[368]", "u_port*.mac_tx_data[369]",
+    "u_port*.mac_tx_data[370]", "u_port*.mac_tx_data[371]", "u_port*.mac_tx_data[372]", "u_port*.mac_tx_data[373]", "u_port*.mac_tx_data[374]",
+    "u_port*.mac_tx_data[375]", "u_port*.mac_tx_data[376]", "u_port*.mac_tx_data[377]", "u_port*.mac_tx_data[378]", "u_port*.mac_tx_data[379]",
+    "u_port*.mac_tx_data[380]", "u_port*.mac_tx_data[381]", "u_port*.mac_tx_data[382]", "u_port*.mac_tx_data[383]", "u_port*.mac_tx_data[384]",
+    "u_port*.mac_tx_data[385]", "u_port*.mac_tx_data[386]", "u_port*.mac_tx_data[387]", "u_port*.mac_tx_data[388]", "u_port*.mac_tx_data[389]",
+    "u_port*.mac_tx_data[390]", "u_port*.mac_tx_data[391]", "u_port*.mac_tx_data[392]", "u_port*.mac_tx_data[393]", "u_port*.mac_tx_data[394]",
+    "u_port*.mac_tx_data[395]", "u_port*.mac_tx_data[396]", "u_port*.mac_tx_data[397]", "u_port*.mac_tx_data[398]", "u_port*.mac_tx_data[399]",
+    "u_port*.mac_tx_data[400]", "u_port*.mac_tx_data[401]", "u_port*.mac_tx_data[402]", "u_port*.mac_tx_data[403]", "u_port*.mac_tx_data[404]",
+    "u_port*.mac_tx_data[405]", "u_port*.mac_tx_data[406]", "u_port*.mac_tx_data[407]", "u_port*.mac_tx_data[408]", "u_port*.mac_tx_data[409]",
+    "u_port*.mac_tx_data[410]", "u_port*.mac_tx_data[411]", "u_port*.mac_tx_data[412]", "u_port*.mac_tx_data[413]", "u_port*.mac_tx_data[414]",
+    "u_port*.mac_tx_data[415]", "u_port*.mac_tx_data[416]", "u_port*.mac_tx_data[417]", "u_port*.mac_tx_data[418]", "u_port*.mac_tx_data[419]",
+    "u_port*.mac_tx_data[420]", "u_port*.mac_tx_data[421]", "u_port*.mac_tx_data[422]", "u_port*.mac_tx_data[423]", "u_port*.mac_tx_data[424]",
+    "u_port*.mac_tx_data[425]", "u_port*.mac_tx_data[426]", "u_port*.mac_tx_data[427]", "u_port*.mac_tx_data[428]", "u_port*.mac_tx_data[429]",
+    "u_port*.mac_tx_data[430]", "u_port*.mac_tx_data[431]", "u_port*.mac_tx_data[432]", "u_port*.mac_tx_data[433]", "u_port*.mac_tx_data[434]",
+    "u_port*.mac_tx_data[435]", "u_port*.mac_tx_data[436]", "u_port*.mac_tx_data[437]", "u_port*.mac_tx_data[438]", "u_port*.mac_tx_data[439]",
+    "u_port*.mac_tx_data[440]", "u_port*.mac_tx_data[441]", "u_port*.mac_tx_data[442]", "u_port*.mac_tx_data[443]", "u_port*.mac_tx_data[444]",
+    "u_port*.mac_tx_data[445]", "u_port*.mac_tx_data[446]", "u_port*.mac_tx_data[447]", "u_port*.mac_tx_data[448]", "u_port*.mac_tx_data[449]",
+    "u_port*.mac_tx_data[450]", "u_port*.mac_tx_data[451]", "u_port*.mac_tx_data[452]", "u_port*.mac_tx_data[453]", "u_port*.mac_tx_data[454]",
+    "u_port*.mac_tx_data[455]", "u_port*.mac_tx_data[456]", "u_port*.mac_tx_data[457]", "u_port*.mac_tx_data[458]", "u_port*.mac_tx_data[459]",
+    "u_port*.mac_tx_data[460]", "u_port*.mac_tx_data[461]", "u_port*.mac_tx_data[462]", "u_port*.mac_tx_data[463]", "u_port*.mac_tx_data[464]",
+    "u_port*.mac_tx_data[465]", "u_port*.mac_tx_data[466]", "u_port*.mac_tx_data[467]", "u_port*.mac_tx_data[468]", "u_port*.mac_tx_data[469]",
+    "u_port*.mac_tx_data[470]", "u_port*.mac_tx_data[471]", "u_port*.mac_tx_data[472]", "u_port*.mac_tx_data[473]", "u_port*.mac_tx_data[474]",
+    "u_port*.mac_tx_data[475]", "u_port*.mac_tx_data[476]", "u_port*.mac_tx_data[477]", "u_port*.mac_tx_data[478]", "u_port*.mac_tx_data[479]",
+    "u_port*.mac_tx_data[480]", "u_port*.mac_tx_data[481]", "u_port*.mac_tx_data[482]", "u_port*.mac_tx_data[483]", "u_port*.mac_tx_data[484]",
+    "u_port*.mac_tx_data[485]", "u_port*.mac_tx_data[486]", "u_port*.mac_tx_data[487]", "u_port*.mac_tx_data[488]", "u_port*.mac_tx_data[489]",
+    "u_port*.mac_tx_data[490]", "u_port*.mac_tx_data[491]", "u_port*.mac_tx_data[492]", "u_port*.mac_tx_data[493]", "u_port*.mac_tx_data[494]",
+    "u_port*.mac_tx_data[495]", "u_port*.mac_tx_data[496]", "u_port*.mac_tx_data[497]", "u_port*.mac_tx_data[498]", "u_port*.mac_tx_data[499]",
+    "u_port*.mac_tx_data[500]", "u_port*.mac_tx_data[501]", "u_port*.mac_tx_data[502]", "u_port*.mac_tx_data[503]", "u_port*.mac_tx_data[504]",
+    "u_port*.mac_tx_data[505]", "u_port*.mac_tx_data[506]", "u_port*.mac_tx_data[507]", "u_port*.mac_tx_data[508]", "u_port*.mac_tx_data[509]",
+    "u_port*.mac_tx_data[510]", "u_port*.mac_tx_data[511]", "u_port*.wr_addr[0]", "u_port*.wr_addr[1]", "u_port*.wr_addr[2]",
+    "u_port*.wr_addr[3]", "u_port*.wr_addr[4]", "u_port*.wr_addr[5]", "u_port*.wr_be[0]"
+]
+reason = "the partition drives these reserved grant-frame bits, the low address bits and byte enable 0 from tie cells, so its views give them a constant and no clock"
 
 [[crossing]]
 scheme = "other"
