@@ -388,10 +388,11 @@ state, so a drop and add in one command advances the epoch by two. The
 epoch wraps from 255 to 0.
 
 An epoch is never reused while a frame that carries it can still arrive.
-A command advances an epoch by at most four (drop, add, halt and reset in
-one cycle), and one more halt can fall between two commands, so software
-issues at most 50 commands to a sender within the longest lifetime of a
-frame on the link.
+One cycle advances an epoch by at most three (halt, drop and add), and a
+sender is halted at most once between two commands and once after the
+last, so n commands advance it by at most 3n + 1. Software therefore issues
+at most 84 commands to a sender within the longest lifetime of a frame on
+the link.
 
 Writing ``EPOCH_BASE`` loads every sender's epoch with the written value.
 After a core reset software must write it, before the first add, with a
@@ -436,9 +437,9 @@ only counts.
 
 A command is staged in the masks ``DROP_MASK``, ``ADD_MASK`` and
 ``RESET_MASK`` and applied by writing 1 to ``COMMAND``. It applies to every
-sender of the port in one cycle. Drops come first and adds second. Resets
-come after any protocol error of the same cycle (section 6.7). The masks keep
-their values after the command.
+sender of the port in one cycle. Drops come first and adds second, and
+resets last. A halt that takes effect in the same cycle comes ahead of the
+drops (section 6.7). The masks keep their values after the command.
 
 6.6 Return of beats
 -------------------
@@ -454,14 +455,20 @@ whose data has not yet landed.
 6.7 Events in one cycle
 -----------------------
 
-Events for one sender that meet in one cycle take effect in the order
-command, protocol error, sender reset, announcement. Each later event sees
-the state that the earlier ones left. For example, an announcement in the
-cycle of a drop is a hint, and a protocol error of a data frame in the cycle
-of a drop and add is stale, because the add advanced the epoch. A fault of a
-data frame and a NoC drop of its beats (section 8.3) are judged against the
-epoch that the drops and adds of their cycle leave, so a halt is never
-applied to a sender's new context for a frame of an earlier epoch.
+Events for one sender that take effect in one cycle do so in the order
+halt, command drops, command adds, sender reset, announcement. Each later
+event sees the state that the earlier ones left.
+
+A protocol error or a NoC drop of a frame's beats (section 8.3) is judged in
+the cycle in which it is seen, against the state and epoch that the halt and
+the command of that cycle leave, and before that cycle's sender reset. Its
+halt takes effect in the next cycle, ahead of that cycle's command. For
+example, an announcement in the cycle of a drop is a hint, a fault of a data
+frame seen in the cycle of a drop and add is stale because the add advanced
+the epoch, and a fault of a HALTED sender seen in the cycle of its reset
+only counts. A halt therefore never reaches a sender's new context for a
+frame of an earlier epoch. An error and a sender reset that take effect in
+one cycle leave a RUNNING sender STOPPED, with its epoch advanced twice.
 
 7 Grant scheduling
 ==================

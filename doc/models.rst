@@ -373,10 +373,10 @@ The models rest on the rules below, which the specification must state.
 
 1. An epoch value is never reused while a grant or data frame that carries
    it can still arrive. With 8 bits, a sender's epoch advances fewer than
-   256 times within the longest lifetime of a frame on the link. A command
-   advances it by at most four in its own cycle (drop, add, halt and reset)
-   and a halt can follow any command, so software applies at most 50
-   commands to one sender within that time.
+   256 times within the longest lifetime of a frame on the link. One cycle
+   advances it by at most three (halt, drop and add), and a sender is halted
+   at most once between two commands and once after the last, so software
+   applies at most 84 commands to one sender within that time.
 
 2. After a core reset, software writes ``EPOCH_BASE`` before any command,
    while every sender is DISABLED. No value that the senders' epochs reach

@@ -247,14 +247,16 @@ not HALTED, change nothing, not even the epoch. A drop always takes effect.
 4.2 Events in one cycle
 -----------------------
 
-Events of one sender in one cycle are applied in this order: the command's
-drops and then its adds, the protocol errors of that cycle, the command's
-sender resets, and last the announcements. Data checks, frame faults and
-NoC drops of that cycle are judged after the drops and adds, so a data frame
-that would fail them in the cycle of a drop and add carries an old epoch, is
-stale and halts nothing. A halt is never applied to a context newer than
-the frame that caused it. An error and a sender reset in one cycle leave a
-RUNNING sender STOPPED, with its epoch advanced twice.
+Events of one sender in one cycle are applied in this order: the halt of
+an error judged in the cycle before, the command's drops and then its adds,
+the command's sender resets, and last the announcements. Data checks, frame
+faults and NoC drops are judged in the cycle in which they are seen, after
+that cycle's halt, drops and adds and before its resets, and the halt they
+call for is applied in the next cycle. A data frame that would fail them in
+the cycle of a drop and add therefore carries an old epoch, is stale and
+halts nothing, and a halt is never applied to a context newer than the
+frame that caused it. An error and a sender reset that take effect in one
+cycle leave a RUNNING sender STOPPED, with its epoch advanced twice.
 
 4.3 Epochs
 ----------

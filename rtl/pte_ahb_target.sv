@@ -50,6 +50,8 @@ module pte_ahb_target (
   logic [9:0]  address;
   logic        write;
   logic        complete;
+  logic        data_ready;
+  logic        data_error;
 
   // ---------------------------------------------------------------------------
   // Address phase
@@ -113,23 +115,29 @@ module pte_ahb_target (
 
   always_ff @(posedge hclk) begin
     if (!fabric_reset_n) begin
-      state     <= IDLE;
-      hreadyout <= 1'b1;
-      hresp     <= 1'b0;
+      state      <= IDLE;
+      data_ready <= 1'b1;
+      data_error <= 1'b0;
     end else begin
-      state     <= state_next;
-      hreadyout <= (state_next == IDLE) || (state_next == ERROR_LAST);
-      hresp     <= (state_next == ERROR_FIRST) || (state_next == ERROR_LAST);
+      state      <= state_next;
+      data_ready <= (state_next == IDLE) || (state_next == ERROR_LAST);
+      data_error <= (state_next == ERROR_FIRST) || (state_next == ERROR_LAST);
     end
   end
+
+  // The fabric reset is asserted asynchronously, so the response is OKAY
+  // and ready from the moment it falls, before the state register sees it
+  assign hreadyout = data_ready || !fabric_reset_n;
+  assign hresp     = data_error && fabric_reset_n;
 
   // ---------------------------------------------------------------------------
   // Crossing
   // ---------------------------------------------------------------------------
 
   // Write data is valid in the data phase, so the request leaves on the
-  // edge that ends the first data-phase cycle. An access caught by a fabric
-  // reset on that edge is dropped, since the master is then in reset too.
+  // edge that ends the first data-phase cycle. An access whose data phase
+  // meets a fabric reset before that edge is dropped, since the master is
+  // then in reset too and HWDATA is not its write data.
   assign launch         = (state == LAUNCH) && core_ready && fabric_reset_n;
   assign launch_address = address;
   assign launch_write   = write;

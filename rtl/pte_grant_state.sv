@@ -26,7 +26,8 @@ module pte_grant_state (
   input  logic [63:0]  word1_valid,
   input  logic [63:0]  epoch_event,
   input  logic [63:0]  epoch_stepped,
-  input  logic [63:0]  epoch_cleared,
+  input  logic [127:0] judged_state_flat,
+  input  logic [127:0] judged_steps_flat,
   input  logic         epoch_base_load,
   input  logic [13:0]  release_beats,
   output logic [8:0]   release_kept,
@@ -75,6 +76,7 @@ module pte_grant_state (
   input  logic [6:0]   header_beats,
   input  logic         payload_valid,
   input  logic         payload_last,
+  input  logic         payload_eop,
   input  logic         fault_valid,
   input  logic [5:0]   fault_sender,
   input  logic         fault_data,
@@ -521,6 +523,7 @@ module pte_grant_state (
 
   logic [1:0]  check_state;
   logic [7:0]  check_epoch;
+  logic [1:0]  check_steps;
   logic        word1_current;
   logic [15:0] check_expected;
   logic [41:0] check_next_address;
@@ -530,8 +533,9 @@ module pte_grant_state (
   logic        check_fail;
   logic        check_pass;
 
-  assign check_state        = state_flat[2*header_held_sender +: 2];
+  assign check_state        = judged_state_flat[2*header_held_sender +: 2];
   assign check_epoch        = epoch_flat[8*header_held_sender +: 8];
+  assign check_steps        = judged_steps_flat[2*header_held_sender +: 2];
   assign word1_current      = header_word_valid && (word1_now[63:58] == check_epoch[5:0]);
   assign check_expected     = word1_now[57:42];
   assign check_next_address = word1_now[41:0];
@@ -541,8 +545,12 @@ module pte_grant_state (
   assign check_claimed    = {2'd0, header_held_beats} + check_landing;
   assign check_beats_over = (check_claimed > {1'b0, check_outstanding});
 
-  assign check_stale = (check_state == DISABLED) || (header_held_epoch != check_epoch)
-                     || epoch_event[header_held_sender];
+  // A header is judged against the state and epoch that this cycle's halt
+  // and command leave, ahead of any reset or announcement of the cycle. A
+  // step of the cycle leaves no sender RUNNING, so word 1 is read only
+  // when there is none.
+  assign check_stale = (check_state == DISABLED)
+                     || (header_held_epoch != check_epoch + {6'd0, check_steps});
   assign check_fail  = (check_state != RUNNING) || !word1_current
                      || (header_held_offset != check_expected) || check_beats_over;
   assign check_pass  = header_held_valid && !check_stale && !check_fail;
@@ -715,8 +723,9 @@ module pte_grant_state (
   assign noc_cut         = noc_fault_held && landing_found;
   assign noc_cut_stale   = record_stale[landing_record];
   assign noc_cut_beats   = noc_expect - record_landed[landing_record];
-  assign noc_halt        = noc_fault_held && !(landing_found && noc_cut_stale);
   assign noc_halt_sender = landing_found ? record_sender[landing_record] : noc_fault_held_sender;
+  assign noc_halt        = noc_fault_held && !(landing_found && noc_cut_stale)
+                         && (judged_steps_flat[2*noc_halt_sender +: 2] == 2'd0);
 
   // ---------------------------------------------------------------------------
   // Record update
@@ -831,34 +840,45 @@ module pte_grant_state (
     end else if (header_valid) begin
       frame_open <= 1'b1;
     end else if (announce_valid || malformed_event || fault_valid || cut_valid
-                 || (payload_valid && payload_last)) begin
+                 || (payload_valid && payload_eop)) begin
       frame_open <= 1'b0;
     end
   end
 
+  // Any step of the sender makes the open frame stale
   always_ff @(posedge clk) begin
     if (header_held_valid) begin
-      frame_accepted <= check_pass;
+      frame_accepted <= check_pass && !epoch_event[header_held_sender];
+    end else if (epoch_event[header_held_sender]) begin
+      frame_accepted <= 1'b0;
     end
   end
 
   // A fault at a sop belongs to the frame that starts there, and any other
-  // to the open frame. A fault at a data header whose epoch is not current,
-  // or whose sender is DISABLED, is stale and no error. A ninth descriptor
-  // is an announcement, so it never steps the epoch in a start fault's
-  // cycle, and only the steps of commands and halts are looked at.
+  // to the open frame. A fault at a data header whose epoch is not the one
+  // that this cycle's halt and command leave, or whose sender they leave
+  // DISABLED, is stale and no error. A ninth descriptor is an announcement,
+  // so it never steps the epoch in a start fault's cycle.
   assign open_fault  = frame_open && (cut_valid || fault_valid);
   assign start_fault = fault_valid && (cut_valid || !frame_open);
   assign start_stale = fault_data
-                     && ((state_flat[2*fault_sender +: 2] == DISABLED)
-                     || (epoch_flat[8*fault_sender +: 8] != fault_epoch)
-                     || epoch_cleared[fault_sender]);
+                     && ((judged_state_flat[2*fault_sender +: 2] == DISABLED)
+                     || (epoch_flat[8*fault_sender +: 8] + {6'd0, judged_steps_flat[2*fault_sender +: 2]}
+                         != fault_epoch));
 
-  logic header_halt;
-  logic start_halt;
+  logic        header_halt;
+  logic        start_halt;
+  logic [63:0] judged_open;
+
+  // The halt is applied in the next cycle, after this cycle's reset, so an
+  // error that finds its sender HALTED only counts and asks for no halt
+  for (genvar sender = 0; sender < SENDERS; sender++) begin : g_judged
+    assign judged_open[sender] = (judged_state_flat[2*sender +: 2] == STOPPED)
+                              || (judged_state_flat[2*sender +: 2] == RUNNING);
+  end
 
   assign header_halt = header_held_valid ? (!check_stale && (check_fail || open_fault))
-                                         : (open_fault && frame_accepted);
+                                         : (open_fault && frame_accepted && (check_steps == 2'd0));
   assign start_halt  = start_fault && !start_stale;
 
   always_ff @(posedge clk) begin
@@ -866,9 +886,10 @@ module pte_grant_state (
       error_halt  <= 64'd0;
       error_count <= 2'd0;
     end else begin
-      error_halt  <= ({SENDERS{header_halt}} & (64'd1 << header_held_sender))
-                   | ({SENDERS{start_halt}}  & (64'd1 << fault_sender))
-                   | ({SENDERS{noc_halt}}    & (64'd1 << noc_halt_sender));
+      error_halt  <= (({SENDERS{header_halt}} & (64'd1 << header_held_sender))
+                   |  ({SENDERS{start_halt}}  & (64'd1 << fault_sender))
+                   |  ({SENDERS{noc_halt}}    & (64'd1 << noc_halt_sender)))
+                   & judged_open;
       error_count <= 2'(header_halt) + 2'(start_halt);
     end
   end

@@ -64,6 +64,7 @@ module pte_port (
   logic [5:0]   payload_sender;
   logic [5:0]   payload_index;
   logic         payload_last;
+  logic         payload_eop;
   logic [5:0]   payload_empty;
   logic [511:0] payload_data;
   logic         fault_valid;
@@ -97,6 +98,7 @@ module pte_port (
     .payload_sender      (payload_sender),
     .payload_index       (payload_index),
     .payload_last        (payload_last),
+    .payload_eop         (payload_eop),
     .payload_empty       (payload_empty),
     .payload_data        (payload_data),
     .fault_valid         (fault_valid),
@@ -210,7 +212,8 @@ module pte_port (
   logic [6:0]   eligible_token;
   logic [63:0]  epoch_event;
   logic [63:0]  epoch_stepped;
-  logic [63:0]  epoch_cleared;
+  logic [127:0] judged_state_flat;
+  logic [127:0] judged_steps_flat;
   logic [63:0]  load_request;
   logic [63:0]  message_done;
   logic [127:0] state_flat;
@@ -264,7 +267,8 @@ module pte_port (
     .eligible_token    (eligible_token),
     .epoch_event       (epoch_event),
     .epoch_stepped     (epoch_stepped),
-    .epoch_cleared     (epoch_cleared),
+    .judged_state_flat (judged_state_flat),
+    .judged_steps_flat (judged_steps_flat),
     .load_request      (load_request),
     .loaded_flat       (loaded_flat),
     .message_done      (message_done),
@@ -362,7 +366,8 @@ module pte_port (
     .word1_valid         (word1_valid),
     .epoch_event         (epoch_event),
     .epoch_stepped       (epoch_stepped),
-    .epoch_cleared       (epoch_cleared),
+    .judged_state_flat   (judged_state_flat),
+    .judged_steps_flat   (judged_steps_flat),
     .epoch_base_load     (epoch_base_load),
     .release_beats       (release_beats),
     .release_kept        (release_kept),
@@ -403,6 +408,7 @@ module pte_port (
     .header_beats        (header_beats),
     .payload_valid       (payload_valid),
     .payload_last        (payload_last),
+    .payload_eop         (payload_eop),
     .fault_valid         (fault_valid),
     .fault_sender        (fault_sender),
     .fault_data          (fault_data),

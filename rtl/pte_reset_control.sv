@@ -58,9 +58,16 @@ module pte_reset_control (
     port_reset_n <= {4{core_released}};
   end
 
+  // The fabric reset reaches the AHB target at once, so that no wait state
+  // or data phase outlives the master's own reset. Its release still waits
+  // for this register, so the first access is taken as before.
+  logic fabric_release_held;
+
   always_ff @(posedge hclk) begin
-    fabric_reset_n    <= fabric_released;
-    core_ready_fabric <= core_released_fabric;
+    fabric_release_held <= fabric_released;
+    core_ready_fabric   <= core_released_fabric;
   end
+
+  assign fabric_reset_n = fabric_release_held && fabric_released;
 
 endmodule

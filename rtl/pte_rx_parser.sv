@@ -29,6 +29,7 @@ module pte_rx_parser (
   output logic [5:0]   payload_sender,
   output logic [5:0]   payload_index,
   output logic         payload_last,
+  output logic         payload_eop,
   output logic [5:0]   payload_empty,
   output logic [511:0] payload_data,
 
@@ -250,6 +251,7 @@ module pte_rx_parser (
     stage_start   <= rx_sop;
     fault_data    <= !rx_sop || start_data;
     payload_last  <= (frame_remaining == 7'd1);
+    payload_eop   <= rx_eop;
     payload_empty <= rx_eop ? rx_empty : 6'd0;
     stage_data    <= rx_data;
   end

@@ -56,7 +56,8 @@ module pte_sender_context (
   output logic [6:0]   eligible_token,
   output logic [63:0]  epoch_event,
   output logic [63:0]  epoch_stepped,
-  output logic [63:0]  epoch_cleared,
+  output logic [127:0] judged_state_flat,
+  output logic [127:0] judged_steps_flat,
   output logic [63:0]  load_request,
   output logic [63:0]  loaded_flat,
   output logic [63:0]  message_done,
@@ -187,15 +188,15 @@ module pte_sender_context (
     logic [2:0] picks_left;
     logic       eligible_flop;
 
-    // Events in the order command, error, reset, announcement
+    // Events in the order halt, command, reset, announcement
+    logic       halt;
+    logic [1:0] after_halt;
     logic       drop;
     logic       add;
     logic       reset;
     logic [1:0] after_drop;
     logic       add_taken;
     logic [1:0] after_add;
-    logic       halt;
-    logic [1:0] after_halt;
     logic       unhalt;
     logic [1:0] after_reset;
     logic       cleared;
@@ -208,19 +209,22 @@ module pte_sender_context (
     logic [7:0] epoch_next;
     logic       stepped;
 
+    // A halt was judged in the previous cycle against the state that its
+    // command left, so it comes ahead of this cycle's command. Otherwise a
+    // drop and add right behind the error would halt the new context.
+    assign halt       = error_halt[sender] && ((state == STOPPED) || (state == RUNNING));
+    assign after_halt = halt ? HALTED : state;
+
     assign drop  = command_apply && drop_mask[sender];
     assign add   = command_apply && add_mask[sender];
     assign reset = command_apply && reset_mask[sender];
 
-    assign after_drop = drop ? DISABLED : state;
+    assign after_drop = drop ? DISABLED : after_halt;
     assign add_taken  = add && (after_drop == DISABLED);
     assign after_add  = add_taken ? STOPPED : after_drop;
 
-    assign halt       = error_halt[sender] && ((after_add == STOPPED) || (after_add == RUNNING));
-    assign after_halt = halt ? HALTED : after_add;
-
-    assign unhalt      = reset && (after_halt == HALTED);
-    assign after_reset = unhalt ? STOPPED : after_halt;
+    assign unhalt      = reset && (after_add == HALTED);
+    assign after_reset = unhalt ? STOPPED : after_add;
 
     assign cleared = drop || add_taken || halt || unhalt;
     assign open    = (after_reset == STOPPED) || (after_reset == RUNNING);
@@ -357,22 +361,23 @@ module pte_sender_context (
     end
 
     // Outputs
-    assign eligible[sender]                = eligible_flop;
-    assign epoch_event[sender]             = stepped;
-    assign release_each[sender]            = releasing;
-    assign epoch_stepped[sender]           = releasing;
-    assign epoch_cleared[sender]           = cleared;
-    assign load_request[sender]            = (state == RUNNING) && !loaded;
-    assign message_done[sender]            = finished && !stepped;
-    assign state_flat[2*sender +: 2]       = state;
-    assign epoch_flat[8*sender +: 8]       = epoch;
-    assign outstanding_flat[8*sender +: 8] = outstanding;
-    assign word0_valid[sender]             = valid0;
-    assign word1_valid[sender]             = valid1;
-    assign queued_each[sender]             = queued;
-    assign hint_each[sender]               = announce_hit[sender] && !open;
-    assign ninth_each[sender]              = ninth;
-    assign loaded_flat[sender]             = loaded;
+    assign eligible[sender]                 = eligible_flop;
+    assign epoch_event[sender]              = stepped;
+    assign release_each[sender]             = releasing;
+    assign epoch_stepped[sender]            = releasing;
+    assign judged_state_flat[2*sender +: 2] = after_add;
+    assign judged_steps_flat[2*sender +: 2] = 2'(halt) + 2'(drop) + 2'(add_taken);
+    assign load_request[sender]             = (state == RUNNING) && !loaded;
+    assign message_done[sender]             = finished && !stepped;
+    assign state_flat[2*sender +: 2]        = state;
+    assign epoch_flat[8*sender +: 8]        = epoch;
+    assign outstanding_flat[8*sender +: 8]  = outstanding;
+    assign word0_valid[sender]              = valid0;
+    assign word1_valid[sender]              = valid1;
+    assign queued_each[sender]              = queued;
+    assign hint_each[sender]                = announce_hit[sender] && !open;
+    assign ninth_each[sender]               = ninth;
+    assign loaded_flat[sender]              = loaded;
   end
 
   // ---------------------------------------------------------------------------
