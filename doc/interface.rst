@@ -116,8 +116,8 @@ Reset          Minimum low time
 ``hresetn``    16 ``clk`` cycles and 8 ``hclk`` cycles (20 ns)
 =============  ===================================================
 
-In test mode (``test_mode`` = 1) the synchronizers are bypassed and both
-resets act directly, so that scan can control them.
+In test mode (``test_mode`` = 1) the synchronizers are bypassed, so that
+scan controls both resets from the pins.
 
 3 Ports
 =======

@@ -98,7 +98,8 @@ released through a ``pte_reset_sync`` and one reset register in the spine.
 effect at the second ``clk`` edge after it falls, because it passes through
 the reset register. The partitions receive a registered synchronous reset
 from the spine, because the ASAP7 scan flops have no asynchronous reset. In
-test mode the synchronizers are bypassed and both resets act directly.
+test mode the synchronizers are bypassed, so that scan controls both resets
+from the pins.
 During a fabric reset ``ahb_hreadyout`` is high, and a write cut before its
 request leaves for the core is dropped (interface section 2.3).
 

@@ -548,9 +548,12 @@ module pte_grant_state (
   // A header is judged against the state and epoch that this cycle's halt
   // and command leave, ahead of any reset or announcement of the cycle. A
   // step of the cycle leaves no sender RUNNING, so word 1 is read only
-  // when there is none.
-  assign check_stale = (check_state == DISABLED)
-                     || (header_held_epoch != check_epoch + {6'd0, check_steps});
+  // when there is none. The epoch distance is taken from flops, so that
+  // the late step count meets only its last two bits.
+  logic [7:0] check_distance;
+
+  assign check_distance = header_held_epoch - check_epoch;
+  assign check_stale    = (check_state == DISABLED) || (check_distance != {6'd0, check_steps});
   assign check_fail  = (check_state != RUNNING) || !word1_current
                      || (header_held_offset != check_expected) || check_beats_over;
   assign check_pass  = header_held_valid && !check_stale && !check_fail;
@@ -861,10 +864,13 @@ module pte_grant_state (
   // so it never steps the epoch in a start fault's cycle.
   assign open_fault  = frame_open && (cut_valid || fault_valid);
   assign start_fault = fault_valid && (cut_valid || !frame_open);
-  assign start_stale = fault_data
-                     && ((judged_state_flat[2*fault_sender +: 2] == DISABLED)
-                     || (epoch_flat[8*fault_sender +: 8] + {6'd0, judged_steps_flat[2*fault_sender +: 2]}
-                         != fault_epoch));
+
+  logic [7:0] start_distance;
+
+  assign start_distance = fault_epoch - epoch_flat[8*fault_sender +: 8];
+  assign start_stale    = fault_data
+                        && ((judged_state_flat[2*fault_sender +: 2] == DISABLED)
+                        || (start_distance != {6'd0, judged_steps_flat[2*fault_sender +: 2]}));
 
   logic        header_halt;
   logic        start_halt;
