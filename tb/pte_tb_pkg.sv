@@ -840,10 +840,18 @@ package pte_tb_pkg;
       endcase
     endfunction
 
+    // A sop inside an open frame is a fault of that frame, seen at the sop,
+    // which starts the new frame (section 4.5)
+    function void rx_cut();
+      if (frame_kind == KIND_ACCEPT || frame_kind == KIND_RECONCILE) protocol_error(frame_sender);
+      if (frame_kind == KIND_OPTIONAL) error_high++;
+      frame_kind = KIND_IGNORE;
+    endfunction
+
     function void rx_beat(beat_t beat);
       rx_beats_in_window++;
       if (beat.sop) begin
-        if (in_frame) fail($sformatf("port %0d: bench sent sop inside a frame", port));
+        if (in_frame) rx_cut();
         in_frame = !beat.eop;
         rx_header(beat);
       end else if (in_frame) begin

@@ -1964,6 +1964,319 @@ module pte_top_tb;
     check_pool();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Faults that meet a context step of their own sender
+  // ---------------------------------------------------------------------------
+
+  // Register shadows taken from the design after a check has failed, so that
+  // one fault is reported once
+  task automatic resync_sender(int p, int s, logic [31:0] status);
+    models[p].sender[s].state = int'(status[1:0]);
+    models[p].sender[s].epoch = status[15:8];
+  endtask
+
+  task automatic resync_counter(int p, int word);
+    logic [31:0] value;
+    port_read(p, word, value);
+    case (word)
+      STALE_COUNT: begin
+        models[p].stale_low  = int'(value);
+        models[p].stale_high = int'(value);
+      end
+      ERROR_COUNT: begin
+        models[p].error_low  = int'(value);
+        models[p].error_high = int'(value);
+      end
+      default: ;
+    endcase
+  endtask
+
+  function automatic logic [31:0] status_word(int state, logic [7:0] epoch, int outstanding,
+                                              int queued);
+    return {4'd0, 4'(queued), 8'(outstanding), epoch, 6'd0, 2'(state)};
+  endfunction
+
+  task automatic expect_status(int p, int s, logic [31:0] expected, string what,
+                               output logic [31:0] value);
+    port_write(p, SENDER_SELECT, 32'(s));
+    port_read(p, SENDER_STATUS, value);
+    if (value !== expected)
+      fail($sformatf("port %0d sender %0d SENDER_STATUS %08h, expected %08h, %s", p, s, value,
+                     expected, what));
+  endtask
+
+  task automatic expect_count(int p, int word, int expected, string name, string what);
+    logic [31:0] value;
+    port_read(p, word, value);
+    if (int'(value) != expected) begin
+      fail($sformatf("port %0d %s reads %0d, expected %0d, %s", p, name, value, expected, what));
+      resync_counter(p, word);
+    end
+  endtask
+
+  // A MAC error on the eop beat of a frame whose sender a drop and add, or
+  // a drop alone, re-initializes while the frame arrives. The command makes
+  // the frame stale before its fault is seen, so the sender ends STOPPED
+  // two epochs on, or DISABLED one epoch on, and no error is counted
+  // (sections 4.5 and 6.7). The command is written in every fourth cycle
+  // from the header's cycle to cycle 40 of the frame.
+  task automatic contexts_error_meets_command(int p, int s);
+    PortModel    m    = models[p];
+    logic [63:0] mask = 64'd1 << s;
+    logic [63:0] add;
+    logic [31:0] status;
+    logic [7:0]  epoch;
+    longint      header_cycle;
+    int          phase;
+    int          errors;
+    string       command_name;
+    string       what;
+    Frame        frame;
+    settings[p].respond = 1'b0;
+    for (int trial = 0; trial < 13; trial++) begin
+      phase = (trial < 11) ? 4 * trial : 10 + 20 * (trial - 11);
+      add   = (trial < 11) ? mask : '0;
+      if (m.sender[s].state != STOPPED && m.sender[s].state != RUNNING) command(p, mask, mask, '0);
+
+      // One 64-beat chunk granted and not answered
+      void'(announce_at(p, s, random_base(), 64, -1));
+      wait_grants(p, s, 64, 200);
+      stage_masks(p, mask, add, '0);
+      epoch  = m.sender[s].epoch;
+      errors = m.error_low;
+
+      // Its data frame, with the error on the eop beat
+      frame = data_frame(s, epoch, 0, 64, 0);
+      frame.beats[64].error = 1'b1;
+      header_cycle      = cycle + 30;
+      frame.start_cycle = header_cycle;
+      inject(p, frame);
+      wait_until_cycle(header_cycle + phase);
+      m.command_begin(mask, add, '0);
+      reg_write(port_address(p, COMMAND), 32'd1);
+      m.command_end(mask, add, '0);
+      wait_until_cycle(header_cycle + 64 + 30);
+
+      command_name = (add != '0) ? "drop and add" : "drop";
+      what = $sformatf("after a %s command written in cycle %0d of a data frame of epoch %0d with a MAC error on its eop beat",
+                       command_name, phase, epoch);
+      check(m.error_low == errors, "bench: the scoreboard took the stale fault as an error");
+      expect_status(p, s, status_word((add != '0) ? STOPPED : DISABLED,
+                                      epoch + ((add != '0) ? 8'd2 : 8'd1), 0, 0), what, status);
+      if (status != status_word(m.sender[s].state, m.sender[s].epoch, 0, 0))
+        resync_sender(p, s, status);
+      expect_count(p, ERROR_COUNT, errors, "ERROR_COUNT", what);
+    end
+    command(p, mask, '0, '0);
+    settings[p].respond = 1'b1;
+    check_counters(p);
+  endtask
+
+  // Three 64-beat frames back to back, NoC ready low for 120 cycles from a
+  // cycle c between 3 and 9, beyond the rule of section 8.3, and a drop and
+  // add of their sender written in cycle c + 1, so that the first beat lost
+  // at the NoC moves across the command's cycle. The sender is halted only
+  // while the frame's epoch is current (sections 6.7 and 8.3), so it ends
+  // STOPPED, two epochs on if the command came first and three if the halt
+  // did, and never HALTED. A NoC halt counts no error, and every
+  // outstanding beat is returned.
+  task automatic contexts_noc_drop_meets_command(int p, int s);
+    PortModel    m    = models[p];
+    logic [63:0] mask = 64'd1 << s;
+    logic [31:0] status;
+    logic [7:0]  epoch;
+    longint      command_cycle;
+    longint      header_cycle;
+    int          errors;
+    int          outcomes [2] = '{0, 0};
+    string       what;
+    Frame        frame;
+    settings[p].respond = 1'b0;
+    for (int low_start = 3; low_start <= 9; low_start++) begin
+      if (m.sender[s].state != STOPPED && m.sender[s].state != RUNNING) command(p, mask, mask, '0);
+
+      // The phases of clk and hclk repeat every 250 clk cycles, so the
+      // command is written at the same point of an hclk period in every
+      // trial, and the frames move instead
+      command_cycle = cycle + 60 + 250 - (cycle + 60) % 250 + 3;
+      header_cycle  = command_cycle - low_start - 1;
+
+      // Three chunks granted, then their frames without a gap
+      void'(announce_at(p, s, random_base(), 192, -1));
+      wait_grants(p, s, 192, 300);
+      stage_masks(p, mask, mask, '0);
+      epoch  = m.sender[s].epoch;
+      errors = m.error_low;
+      frame  = new;
+      for (int chunk = 0; chunk < 3; chunk++) begin
+        Frame part = data_frame(s, epoch, 64 * chunk, 64, 0);
+        foreach (part.beats[i]) frame.beats.push_back(part.beats[i]);
+      end
+      frame.start_cycle = header_cycle;
+      inject(p, frame);
+      wait_until_cycle(header_cycle + low_start);
+      settings[p].noc_force_low = 1'b1;
+      wait_until_cycle(command_cycle);
+      m.command_begin(mask, mask, '0);
+      reg_write(port_address(p, COMMAND), 32'd1);
+      m.command_end(mask, mask, '0);
+      wait_until_cycle(header_cycle + low_start + 120);
+      settings[p].noc_force_low = 1'b0;
+      wait_until_cycle(header_cycle + 195 + 40);
+
+      what = $sformatf("after a drop and add written in cycle %0d of three data frames of epoch %0d, with NoC ready low from cycle %0d for 120 cycles (STOPPED with epoch %0d or %0d expected)",
+                       low_start + 1, epoch, low_start, epoch + 8'd2, epoch + 8'd3);
+      port_write(p, SENDER_SELECT, 32'(s));
+      port_read(p, SENDER_STATUS, status);
+      if (status == status_word(STOPPED, epoch + 8'd2, 0, 0)) begin
+        outcomes[0]++;
+      end else if (status == status_word(STOPPED, epoch + 8'd3, 0, 0)) begin
+        outcomes[1]++;
+        m.sender[s].epoch = epoch + 8'd3;
+      end else begin
+        fail($sformatf("port %0d sender %0d SENDER_STATUS %08h %s", p, s, status, what));
+        resync_sender(p, s, status);
+      end
+      expect_count(p, ERROR_COUNT, errors, "ERROR_COUNT", what);
+      expect_range(p, LINK_COUNT, m.link_count, m.link_count, "LINK_COUNT");
+
+      // Dropped beats are not followed by the scoreboard
+      port_write(p, NOC_DROP_COUNT, 32'd0);
+      m.clear_counter(NOC_DROP_COUNT);
+    end
+    $display("port %0d sender %0d: %0d trials ended two epochs on, the command first, and %0d three epochs on, the NoC halt first",
+             p, s, outcomes[0], outcomes[1]);
+    check(outcomes[0] > 0 && outcomes[1] > 0, "bench: the lost beats did not cross the command's cycle");
+    command(p, mask, '0, '0);
+    settings[p].respond = 1'b1;
+    check_counters(p);
+  endtask
+
+  // A data frame whose eop beat carries a MAC error halts its sender, and a
+  // malformed data header of the same sender follows in the next cycle with
+  // the epoch that the halt left: eop on the header, BEATS 0 or BEATS 200.
+  // The second frame is checked against the HALTED state, so it is a second
+  // error that only counts, and none of its beats is stale (sections 4.5,
+  // 6.4 and 13). Seven beats of the first frame land.
+  task automatic contexts_fault_after_halt(int p, int s);
+    PortModel    m    = models[p];
+    logic [63:0] mask = 64'd1 << s;
+    logic [31:0] status;
+    logic [7:0]  epoch;
+    longint      header_cycle;
+    int          errors;
+    int          stale;
+    int          landed;
+    string       names [3] = '{"eop on its header", "BEATS 0", "BEATS 200"};
+    string       what;
+    beat_t       header;
+    Frame        frame;
+    settings[p].respond = 1'b0;
+    port_write(p, TOKEN_SIZE, 32'd8);
+    for (int variant = 0; variant < 3; variant++) begin
+      command(p, mask, mask, '0);
+      void'(announce_at(p, s, random_base(), 8, -1));
+      wait_grants(p, s, 8, 200);
+      epoch  = m.sender[s].epoch;
+      errors = m.error_low;
+      stale  = m.stale_low;
+
+      // Eight beats with the error on the eop beat, then the second header
+      frame = data_frame(s, epoch, 0, 8, 0);
+      frame.beats[8].error = 1'b1;
+      header = data_header(s, epoch + 8'd1, 0, (variant == 1) ? 0 : (variant == 2) ? 200 : 8);
+      header.eop = (variant == 0);
+      frame.beats.push_back(header);
+      if (variant > 0) begin
+        frame.beats.push_back(payload_beat(1'b0, 0));
+        frame.beats.push_back(payload_beat(1'b1, 0));
+      end
+      header_cycle      = cycle + 30;
+      frame.start_cycle = header_cycle;
+      inject(p, frame);
+      wait_until_cycle(header_cycle);
+      landed = m.landed_count;
+      wait_until_cycle(header_cycle + 12 + 30);
+
+      what = $sformatf("after a data frame of epoch %0d with a MAC error on its eop beat and a data header of epoch %0d with %s in the next cycle",
+                       epoch, epoch + 8'd1, names[variant]);
+      check(m.error_low == errors + 2, "bench: the scoreboard did not take two errors");
+      check(m.landed_count - landed == 7,
+            $sformatf("port %0d sender %0d: %0d beats landed, 7 expected, %s", p, s,
+                      m.landed_count - landed, what));
+      expect_status(p, s, status_word(HALTED, epoch + 8'd1, 0, 0), what, status);
+      if (status != status_word(m.sender[s].state, m.sender[s].epoch, 0, 0))
+        resync_sender(p, s, status);
+      expect_count(p, ERROR_COUNT, errors + 2, "ERROR_COUNT", what);
+      expect_count(p, STALE_COUNT, stale, "STALE_COUNT", what);
+      expect_range(p, LINK_COUNT, m.link_count, m.link_count, "LINK_COUNT");
+    end
+    command(p, mask, '0, '0);
+    port_write(p, TOKEN_SIZE, 32'd64);
+    settings[p].respond = 1'b1;
+    check_counters(p);
+  endtask
+
+  // Eight payload beats without eop for a chunk of eight, then the sop of
+  // a frame of another EtherType or of another sender's announcement. The
+  // eight beats land, and the sop is the open frame's fault: its sender is
+  // halted one epoch on, ERROR_COUNT rises by one and its outstanding beats
+  // return to the link count and the pool (section 4.5).
+  task automatic contexts_sop_ends_payload(int p, int s, int other);
+    PortModel    m     = models[p];
+    logic [63:0] mask  = (64'd1 << s) | (64'd1 << other);
+    logic [31:0] status;
+    logic [7:0]  epoch;
+    longint      header_cycle;
+    int          errors;
+    int          landed;
+    string       next_name;
+    string       what;
+    beat_t       next;
+    Frame        frame;
+    settings[p].respond = 1'b0;
+    port_write(p, TOKEN_SIZE, 32'd8);
+    for (int kind = 0; kind < 2; kind++) begin
+      command(p, mask, mask, '0);
+      void'(announce_at(p, s, random_base(), 64, -1));
+      wait_grants(p, s, 64, 300);
+      epoch  = m.sender[s].epoch;
+      errors = m.error_low;
+
+      // The frame's eight beats, none with eop, and the next sop
+      frame = data_frame(s, epoch, 0, 8, 0);
+      frame.beats[8].eop   = 1'b0;
+      frame.beats[8].empty = 6'd0;
+      next = announce_beat(other, random_base(), 16);
+      if (kind == 0) next.data[8*12 +: 16] = 16'h0008;
+      frame.beats.push_back(next);
+      header_cycle      = cycle + 30;
+      frame.start_cycle = header_cycle;
+      inject(p, frame);
+      wait_until_cycle(header_cycle);
+      landed = m.landed_count;
+      wait_until_cycle(header_cycle + 10 + 30);
+
+      next_name = (kind == 0) ? "a frame of another EtherType" : "another sender's announcement";
+      what = $sformatf("after eight payload beats without eop for a chunk of eight, ended by the sop of %s",
+                       next_name);
+      check(m.error_low == errors + 1, "bench: the scoreboard did not take the cut as an error");
+      check(m.landed_count - landed == 8,
+            $sformatf("port %0d sender %0d: %0d beats landed, 8 expected, %s", p, s,
+                      m.landed_count - landed, what));
+      expect_status(p, s, status_word(HALTED, epoch + 8'd1, 0, 0), what, status);
+      if (status != status_word(m.sender[s].state, m.sender[s].epoch, 0, 0))
+        resync_sender(p, s, status);
+      expect_count(p, ERROR_COUNT, errors + 1, "ERROR_COUNT", what);
+      expect_range(p, LINK_COUNT, m.link_count, m.link_count, "LINK_COUNT");
+      if (kind == 1) check_sender(p, other);
+    end
+    command(p, mask, '0, '0);
+    port_write(p, TOKEN_SIZE, 32'd64);
+    settings[p].respond = 1'b1;
+    check_counters(p);
+  endtask
+
   task automatic test_contexts();
     watchdog_cycles   = 240000;
     u_memory.capacity = 12288;
@@ -1989,6 +2302,11 @@ module pte_top_tb;
     check_pool();
     contexts_churn();
     contexts_core_reset();
+    contexts_error_meets_command(0, 12);
+    contexts_noc_drop_meets_command(1, 12);
+    contexts_fault_after_halt(2, 12);
+    contexts_sop_ends_payload(3, 12, 13);
+    check_pool();
   endtask
 
   // ===========================================================================
