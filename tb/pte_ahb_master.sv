@@ -47,6 +47,18 @@ module pte_ahb_master (
 
   always @(posedge hclk) hclk_edges++;
 
+  // A master that shares the fabric reset goes idle when it falls, and may
+  // drive any write data from then on
+  bit          reset_drives_bus = 1'b0;
+  logic [31:0] reset_hwdata     = '0;
+
+  always @(negedge hresetn) begin
+    if (reset_drives_bus) begin
+      go_idle();
+      hwdata = reset_hwdata;
+    end
+  end
+
   function automatic void go_idle();
     hsel   = 1'b0;
     htrans = TRANS_IDLE;

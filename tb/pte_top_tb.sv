@@ -2838,6 +2838,90 @@ module pte_top_tb;
     sample_check();
   endtask
 
+  // HREADYOUT at every hclk edge while hresetn is low
+  int edges_in_reset   = 0;
+  int ready_low_edges[$];
+
+  always @(posedge hclk) begin
+    if (hresetn === 1'b0) begin
+      edges_in_reset++;
+      if (ahb_hreadyout !== 1'b1) ready_low_edges.push_back(edges_in_reset);
+    end else begin
+      edges_in_reset = 0;
+    end
+  end
+
+  // A fabric reset falls at each quarter hclk period of a SCRATCH write's
+  // data phase, and the master, in reset too, drives other write data from
+  // then on. SCRATCH then reads the written value or the one before it, and
+  // HREADYOUT is high at every hclk edge while hresetn is low, as every
+  // AMBA AHB-Lite subordinate drives it in reset.
+  task automatic resets_fabric_in_data_phase();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] driven;
+    int          response;
+    int          edges;
+    int          steps;
+    int          tries;
+    int          taken   = 0;
+    int          dropped = 0;
+    real         fall_ns;
+    string       edge_list;
+    edges = u_ahb.hclk_edges;
+    reg_write(SPINE_SCRATCH, 32'd0);
+    steps = 4 * (u_ahb.hclk_edges - edges - 1);
+    u_ahb.reset_drives_bus = 1'b1;
+    for (int k = 0; k < steps; k++) begin
+      previous = {16'h0DD0, 16'(k)};
+      written  = {16'hA5A5, 16'(k)};
+      driven   = ~written;
+      fall_ns  = (real'(k) + 0.5) * hclk_period_ns / 4.0;
+      reg_write(SPINE_SCRATCH, previous);
+      u_ahb.reset_hwdata = driven;
+      ready_low_edges.delete();
+      fork
+        ahb_write(SPINE_SCRATCH, written, response);
+        begin
+          // The address phase is taken on this edge
+          do @(posedge hclk);
+          while (!(ahb_hsel === 1'b1 && ahb_htrans === 2'b10 && ahb_hreadyout === 1'b1));
+          #(fall_ns);
+          fabric_reset(minimum_reset_ns);
+        end
+      join
+      if (ready_low_edges.size() > 0) begin
+        edge_list = "";
+        foreach (ready_low_edges[i]) edge_list = {edge_list, $sformatf(" %0d", ready_low_edges[i])};
+        fail($sformatf("HREADYOUT low at hclk edges%s after hresetn fell %0.2f ns into the data phase of a SCRATCH write",
+                       edge_list, fall_ns));
+      end
+
+      // From the fourth hclk edge on an access is taken; it may find the
+      // write still in flight
+      repeat (3) @(posedge hclk);
+      tries = 0;
+      do begin
+        ahb_read(SPINE_SCRATCH, value, response);
+        tries++;
+      end while (response != OKAY && tries < 6);
+      check(response == OKAY, "SCRATCH read keeps failing after a fabric reset");
+      if (value === written) begin
+        taken++;
+      end else if (value === previous) begin
+        dropped++;
+      end else begin
+        fail($sformatf("SCRATCH reads %08h after a fabric reset %0.2f ns into the data phase of its write of %08h, expected %08h or %08h (the master in reset drove %08h)",
+                       value, fall_ns, written, written, previous, driven));
+      end
+    end
+    u_ahb.reset_drives_bus = 1'b0;
+    $display("fabric resets in the data phase of a SCRATCH write: %0d writes taken, %0d dropped",
+             taken, dropped);
+    check(taken > 0, "bench: no fabric reset came after the write was handed to the core");
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     int          response;
@@ -2909,6 +2993,7 @@ module pte_top_tb;
     resets_both_across_transfer();
     resets_core_across_epoch_base();
     resets_test_mode();
+    resets_fabric_in_data_phase();
   endtask
 
   // ===========================================================================
