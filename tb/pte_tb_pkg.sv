@@ -780,10 +780,18 @@ package pte_tb_pkg;
           fail($sformatf("bench: %s data header of epoch %0d during an EPOCH_BASE write",
                          where(s), epoch));
         end
-        if (beat.error || beat.eop || beats == 0 || beats > 64) begin
+        // Stale first, malformed or not: a well-formed header counts its
+        // BEATS, and the payload of a malformed one counts as it arrives
+        // (section 8.2)
+        if (r.state == DISABLED || epoch != r.epoch) begin
+          if (beat.error || beat.eop || beats == 0 || beats > 64) begin
+            frame_kind = KIND_STALE;
+          end else begin
+            stale_low  += beats;
+            stale_high += beats;
+          end
+        end else if (beat.error || beat.eop || beats == 0 || beats > 64) begin
           protocol_error(s);
-        end else if (r.state == DISABLED || epoch != r.epoch) begin
-          frame_kind = KIND_STALE;
         end else if (r.pending) begin
           frame_kind = KIND_OPTIONAL;
           frame_base = (r.bases.size() > 0) ? r.bases[0] : '0;

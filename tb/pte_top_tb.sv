@@ -2277,6 +2277,55 @@ module pte_top_tb;
     check_counters(p);
   endtask
 
+  // Malformed data headers of an old epoch are stale and no errors (section
+  // 4.5): eop on the header, BEATS 0 or BEATS 200 with two payload beats,
+  // and mac_rx_error on the header with three. Their beats received count in
+  // STALE_COUNT, and a well-formed header of an old epoch counts its BEATS,
+  // here four although its payload ends after two (section 8.2).
+  task automatic contexts_stale_malformed(int p, int s);
+    PortModel    m    = models[p];
+    logic [63:0] mask = 64'd1 << s;
+    logic [31:0] status;
+    logic [7:0]  epoch;
+    int          errors;
+    int          stale;
+    int          received [5] = '{0, 2, 2, 3, 2};
+    int          counted  [5] = '{0, 2, 2, 3, 4};
+    string       names    [5] = '{"eop on its header", "BEATS 0", "BEATS 200",
+                                  "mac_rx_error on its header", "BEATS 4"};
+    string       what;
+    beat_t       header;
+    Frame        frame;
+    command(p, mask, mask, '0);
+    epoch = m.sender[s].epoch;
+    for (int variant = 0; variant < 5; variant++) begin
+      errors = m.error_low;
+      stale  = m.stale_low;
+
+      // A header of the context before the drop and add
+      header = data_header(s, epoch - 8'd2, 0, (variant == 1) ? 0 : (variant == 2) ? 200 : 4);
+      header.eop   = (variant == 0);
+      header.error = (variant == 3);
+      frame = new;
+      frame.beats.push_back(header);
+      for (int i = 0; i < received[variant]; i++)
+        frame.beats.push_back(payload_beat(i == received[variant] - 1, 0));
+      inject(p, frame);
+      wait_cycles(20);
+
+      what = $sformatf("after a data header of the old epoch %0d with %s and %0d payload beats",
+                       epoch - 8'd2, names[variant], received[variant]);
+      check(m.error_low == errors && m.stale_low == stale + counted[variant],
+            "bench: the scoreboard did not take the old header as stale");
+      expect_count(p, ERROR_COUNT, errors, "ERROR_COUNT", what);
+      expect_count(p, STALE_COUNT, stale + counted[variant], "STALE_COUNT", what);
+    end
+    expect_status(p, s, status_word(STOPPED, epoch, 0, 0),
+                  $sformatf("after five data headers of the old epoch %0d", epoch - 8'd2), status);
+    command(p, mask, '0, '0);
+    check_counters(p);
+  endtask
+
   task automatic test_contexts();
     watchdog_cycles   = 240000;
     u_memory.capacity = 12288;
@@ -2306,6 +2355,7 @@ module pte_top_tb;
     contexts_noc_drop_meets_command(1, 12);
     contexts_fault_after_halt(2, 12);
     contexts_sop_ends_payload(3, 12, 13);
+    contexts_stale_malformed(1, 30);
     check_pool();
   endtask
 
