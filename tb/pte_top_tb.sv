@@ -2277,6 +2277,141 @@ module pte_top_tb;
     check_counters(p);
   endtask
 
+  // A faulty data header of a HALTED sender's current epoch that meets its
+  // reset command is judged before the reset, so it only counts: ERROR_COUNT
+  // rises by one, none of its beats is stale, and the reset leaves the
+  // sender STOPPED one epoch on (section 6.7). The header has eop on it, or
+  // BEATS 0 with two payload beats.
+  //
+  // A header with eop of a STOPPED sender goes one cycle ahead, and the same
+  // command drops and adds that sender. It ends three epochs on if its
+  // fault came before the command and two if the command came first. In
+  // the first case the second fault is judged before or with the reset, in
+  // the second after it. The frames move one cycle per trial against a
+  // command written at a fixed point of the hclk period, so the last trial
+  // whose first fault came first is the one where the reset meets the
+  // second.
+  localparam int RESET_SWEEP_FIRST  = 4;
+  localparam int RESET_SWEEP_TRIALS = 4;
+
+  task automatic contexts_fault_meets_reset(int p, int s, int other);
+    PortModel    m          = models[p];
+    logic [63:0] reset_mask = 64'd1 << s;
+    logic [63:0] other_mask = 64'd1 << other;
+    logic [31:0] status;
+    logic [7:0]  epoch;
+    logic [7:0]  other_epoch;
+    logic [7:0]  other_after;
+    longint      command_cycle;
+    longint      header_cycle;
+    int          error_low;
+    int          error_high;
+    int          stale_low;
+    int          stale_high;
+    int          errors;
+    int          stale;
+    int          stale_beats;
+    int          fault_first;
+    int          command_first;
+    int          meeting;
+    longint      meeting_offset;
+    bit          first;
+    string       names [2] = '{"eop on its header", "BEATS 0 and two payload beats"};
+    string       what;
+    beat_t       header;
+    Frame        frame;
+    command(p, reset_mask | other_mask, reset_mask | other_mask, '0);
+    stage_masks(p, other_mask, other_mask, reset_mask);
+    for (int variant = 0; variant < 2; variant++) begin
+      fault_first   = 0;
+      command_first = 0;
+      meeting       = -1;
+      stale_beats   = 2 * variant;
+      for (int trial = 0; trial < RESET_SWEEP_TRIALS; trial++) begin
+        if (m.sender[s].state != STOPPED || m.sender[other].state != STOPPED) begin
+          command(p, reset_mask | other_mask, reset_mask | other_mask, '0);
+          stage_masks(p, other_mask, other_mask, reset_mask);
+        end
+
+        // Halted by a data header with eop
+        frame      = new;
+        header     = data_header(s, m.sender[s].epoch, 0, 1);
+        header.eop = 1'b1;
+        frame.beats.push_back(header);
+        inject(p, frame);
+        wait_cycles(12);
+        epoch       = m.sender[s].epoch;
+        other_epoch = m.sender[other].epoch;
+        error_low   = m.error_low;
+        error_high  = m.error_high;
+        stale_low   = m.stale_low;
+        stale_high  = m.stale_high;
+
+        // The phases of clk and hclk repeat every 250 clk cycles
+        command_cycle = cycle + 40 + 250 - (cycle + 40) % 250 + 3;
+        header_cycle  = command_cycle + RESET_SWEEP_FIRST + trial;
+
+        // Both headers, one cycle apart
+        frame      = new;
+        header     = data_header(other, other_epoch, 0, 1);
+        header.eop = 1'b1;
+        frame.beats.push_back(header);
+        header     = data_header(s, epoch, 0, (variant == 0) ? 1 : 0);
+        header.eop = (variant == 0);
+        frame.beats.push_back(header);
+        for (int i = 0; i < stale_beats; i++) frame.beats.push_back(payload_beat(i == 1, 0));
+        frame.start_cycle = header_cycle;
+        inject(p, frame);
+        wait_until_cycle(command_cycle);
+        reg_write(port_address(p, COMMAND), 32'd1);
+        m.command_end(other_mask, other_mask, reset_mask);
+        wait_until_cycle(header_cycle + 30);
+
+        // The side of the command on which the first fault fell
+        port_write(p, SENDER_SELECT, 32'(other));
+        port_read(p, SENDER_STATUS, status);
+        first       = (status[15:8] == other_epoch + 8'd3);
+        other_after = other_epoch + (first ? 8'd3 : 8'd2);
+        what = $sformatf("after a data header of epoch %0d with %s, %0d cycles after the write of a reset command of its HALTED sender began (trial %0d)",
+                         epoch, names[variant], header_cycle + 1 - command_cycle, trial);
+        m.sender[other].state = STOPPED;
+        m.sender[other].epoch = other_after;
+        if (status != status_word(STOPPED, other_after, 0, 0)) begin
+          fail($sformatf("port %0d sender %0d SENDER_STATUS %08h, STOPPED with epoch %0d or %0d expected, after a fault one cycle ahead of that of trial %0d",
+                         p, other, status, other_epoch + 8'd2, other_epoch + 8'd3, trial));
+          resync_sender(p, other, status);
+        end
+        if (first) begin
+          fault_first++;
+          if (command_first > 0) fail("bench: a fault came before the command in a later trial");
+          meeting        = trial;
+          meeting_offset = header_cycle + 1 - command_cycle;
+        end else begin
+          command_first++;
+        end
+
+        // The scoreboard takes the outcome that the first fault shows
+        errors       = first ? 2 : 0;
+        stale        = first ? 0 : stale_beats;
+        m.error_low  = error_low + errors;
+        m.error_high = error_high + errors;
+        m.stale_low  = stale_low + stale;
+        m.stale_high = stale_high + stale;
+        expect_status(p, s, status_word(STOPPED, epoch + 8'd1, 0, 0), what, status);
+        if (status != status_word(m.sender[s].state, m.sender[s].epoch, 0, 0))
+          resync_sender(p, s, status);
+        expect_count(p, ERROR_COUNT, m.error_low, "ERROR_COUNT", what);
+        expect_count(p, STALE_COUNT, m.stale_low, "STALE_COUNT", what);
+      end
+      $display("port %0d sender %0d, data header with %s: the faults came first in %0d trials and the command in %0d, the reset met the fault in trial %0d, whose header came %0d cycles after the COMMAND write began",
+               p, s, names[variant], fault_first, command_first, meeting, meeting_offset);
+      check(fault_first > 0 && command_first > 0,
+            "bench: the faults did not cross the command's cycle");
+    end
+    command(p, reset_mask | other_mask, '0, '0);
+    check_counters(p);
+  endtask
+
   // Malformed data headers of an old epoch are stale and no errors (section
   // 4.5): eop on the header, BEATS 0 or BEATS 200 with two payload beats,
   // and mac_rx_error on the header with three. Their beats received count in
@@ -2355,6 +2490,7 @@ module pte_top_tb;
     contexts_noc_drop_meets_command(1, 12);
     contexts_fault_after_halt(2, 12);
     contexts_sop_ends_payload(3, 12, 13);
+    contexts_fault_meets_reset(0, 30, 31);
     contexts_stale_malformed(1, 30);
     check_pool();
   endtask
