@@ -290,9 +290,9 @@ A frame from a known sender is malformed if its opcode is not ANNOUNCE or
 DATA, an announcement is not one beat, a data header has eop set, BEATS is 0
 or more than 64, its payload ends before BEATS beats or goes on after them,
 or ``mac_rx_error`` is set on any of its beats. A malformed frame is a
-protocol error of its sender (section 6.4), except that a data frame whose
-EPOCH is not its sender's current epoch is stale, and its faults are not
-errors. The EPOCH is compared in the cycle in which the fault is seen, with
+protocol error of its sender (section 6.4), except that a data frame of a
+DISABLED sender, or whose EPOCH is not its sender's current epoch, is stale,
+and its faults are not errors. The EPOCH is compared in the cycle in which the fault is seen, with
 the epoch that every earlier event and the drops and adds of that cycle
 leave (section 6.7). A frame whose header was accepted is therefore stale at
 a fault seen after a command has advanced its sender's epoch, and a data

@@ -827,8 +827,12 @@ contexts          transitions, hints, halts, stale data, drop and add in mid-mes
                   error of every sender in each state, ``EPOCH_BASE`` written in mid-message,
                   a data header swept across a drop and add that returns its sender to the
                   header's epoch after ``EPOCH_BASE`` moved it back, a drop and add in the
-                  cycle of an announcement to each sender with eight descriptors queued, and a
-                  core reset followed by ``EPOCH_BASE``
+                  cycle of an announcement to each sender with eight descriptors queued, a
+                  core reset followed by ``EPOCH_BASE``, a MAC error and a NoC drop of a frame
+                  whose sender a drop and add re-initializes while it arrives, a malformed
+                  header right behind a halting frame, a full payload ended by a sop, a faulty
+                  header swept across its HALTED sender's reset, and malformed headers of an
+                  old epoch
 backpressure      ``mac_tx_ready`` low in random bursts, ``nocN_wr_ready`` low within the
                   stall limit and beyond it in mid-frame
 pool              four ports granting at the reserve, returns and credits, and the load
@@ -836,7 +840,8 @@ pool              four ports granting at the reserve, returns and credits, and t
 resets            each reset alone and both together, at minimum length, in mid-traffic and in
                   each cycle of a register transfer, a core reset in each cycle of an
                   ``EPOCH_BASE`` write while the other ports pick, an access in the first
-                  cycle after each, and the first pick after a core reset
+                  cycle after each, the first pick after a core reset, and a fabric reset
+                  swept over the data phase of a register write
 ahb               register map, responses, wait states and ERROR cases
 idle              idle links for the idle-power figure
 ordering          A, B, A picks in three cycles, one-chunk messages of one sender, multi-chunk
