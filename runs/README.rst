@@ -65,8 +65,8 @@ P16  pte_port  e74ae73         detailed      -19.0     -794.7       +4.9     0  
                                route
 P17  pte_port  8621a42         global route  -9.2      -39.8        +9.4     0         n/a    not kept    P-L
 P18  pte_port  8065775         sign-off      -1.4      -1.4         +7.4     0         0      10,869      P-L
-P19  pte_port  8ce2e10 on      global route  -22.1     -997.8       +3.3     0         n/a    not kept    P-L
-                branch p19
+P19  pte_port  8ce2e10, not    global route  -22.1     -997.8       +3.3     0         n/a    not kept    P-L
+                kept
 P20  pte_port  8065775         sign-off      +7.6      0            +7.4     0         0      10,869      P-L
                                PASS
 T13  pte_top   e2db345, P15    electrical    0.0       0            +7.1     0         0      not kept    T-N
@@ -87,6 +87,10 @@ T18  pte_top   8065775, P20    ECO and       0.0       0            +8.9     0  
                                 reports
 T19  pte_top   8065775, P20    sign-off      0.0       0            +7.8     0         0      77,508      T-S
                 views           without lvs
+P31  pte_port  d0fdff3         place,        +4.5      0            +7.7     n/a       n/a    not kept    P-M
+                               first start
+P31  pte_port  d39dc95         global route  -0.0      -0.0         +6.3     0         n/a    not kept    P-M
+                               after repair
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -130,4 +134,5 @@ T-P     ``pte_top_route_repeaters_kept.rst``
 T-Q     ``pte_top_route_grid_centred.rst``
 T-R     ``pte_top_route_input_slew.rst``
 T-S     ``pte_top_eco_second_slew.rst``
+P-M     ``pte_port_route_fault_mends.rst``
 ======  =========================================

@@ -1,0 +1,114 @@
+.. ============================================================================
+.. pte_port_route_fault_mends.rst   Partition on the mended RTL, first run
+.. ============================================================================
+
+================================================
+Partition on the mended RTL, first run (P31)
+================================================
+
+:Stages: pte_port-synth to the detailed route (``make pte_port-back``)
+:RTL commits: d0fdff3 (first start), d39dc95
+:Flow commit: 65db8da
+:Threads: 4 through placement, 8 from the clock tree on
+
+1. Cause
+========
+
+Commit d0fdff3 mends four faults of the RTL. Three of them are in the
+partition. The sender context now applies a halt judged in the previous
+cycle ahead of that cycle's command, and it exports the state and the
+epoch steps that the halt and the command of each cycle leave. The grant
+state judges header checks, frame-start faults and NoC drops against them,
+and it closes its frame on the beat's eop rather than on the count. The
+same run takes the constraint change of commit 65db8da, which times the
+hold of ``scan_en`` in the flow and leaves only its setup to the shift
+mode. The layout of RTL 8065775 (run P20) no longer matches the RTL, so
+the partition is built again from synthesis.
+
+2. First start
+==============
+
+The first placement put the new compare on the worst path, from
+``command_apply`` through the step count, an 8-bit add of the step count
+to the epoch, the compare with the frame's EPOCH and the error decode::
+
+    Startpoint: u_port_regs/command_apply$_SDFF_PN0_
+    Endpoint: u_grant_state/error_halt[13]$_SDFF_PN0_
+      945.3 ^ u_grant_state/_19382_/Y (AND5x1_ASAP7_75t_L)
+     1103.9 ^ u_grant_state/error_halt[13]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+        4.5   slack (MET)
+
+Commit d39dc95 takes the distance between the frame's EPOCH and the
+registered epoch from flops and compares it with the step count, so the
+late count meets only its last two bits. The run was stopped at the clock
+tree and started again from synthesis.
+
+3. Results
+==========
+
+The figures below are the flow's own reports at SS, with hold at FF where
+marked.
+
+============================  ==============  ==============
+Figure                        First start     P31
+============================  ==============  ==============
+Cells at synthesis            58,029          57,800
+Cells after placement         57,817          57,526
+Placement, setup              +4.5 ps         +8.7 ps
+Placement, worst path         error_halt      eligible_flop
+Clock tree, setup             stopped         +1.9 ps
+Clock tree, hold at FF        stopped         +9.9 ps
+Global route, setup           stopped         -34.8 ps, 102
+Global route after repair     stopped         -0.0 ps, 1
+Global route, hold at FF      stopped         +6.3 ps
+Global route overflow         stopped         0
+============================  ==============  ==============
+
+The paths that global route showed short before repair are the ones of
+earlier runs: ``pick_held_sender`` into the grant-state words beside the
+SRAM read (-34.8 ps) and ``record_head`` into the outstanding counts
+(-29.3 ps). The repair left one endpoint at -0.0 ps,
+``token_size[3]`` to ``g_sender[11].picks_left[1]``. The clock tree stage
+inserted 4,893 hold buffers, almost all on scan chain paths (3,519 drive
+an SI pin), as in earlier runs.
+
+The detailed route converges more slowly than P18's eight passes. Its
+marker counts after each pass are listed below.
+
+=====  ========  =======
+Pass   Markers   Minutes
+=====  ========  =======
+0      33,479    31
+1      12,046    37
+2      10,526    26
+3      6,401     25
+4      5,966     18
+=====  ========  =======
+
+@DRT@
+
+4. Top trial on this run's tree
+===============================
+
+The top was taken through its clock tree against views of this run's
+tree-stage database, to see the shift mode with ``scan_en`` timed. Its
+clock tree stage stops on its insertion target, because the tree-stage
+view gives 365.4 ps of partition insertion at SS against 295.7 ps from
+P20's final views. The shift hold session was then run on the kept tree.
+With ``scan_en`` free, the shift mode also times the functional paths,
+and the register crossing's core-side words, captured by ``clk`` from
+``hclk`` registers, missed hold by up to 652.8 ps at SS, since the top's
+``clk`` tree is balanced to the partitions and ``hclk``'s is not::
+
+    u_register_crossing/core_request_wdata[9]$_DFFE_PP_/D   -652.82 (VIOLATED)
+
+The session repaired 146 endpoints with 670 hold buffers, to +10.0 ps at
+SS and FF. The functional constraints bound these paths by a 1176 ps
+maximum delay, which the added delay leaves met by reasoning. It was not
+timed on this trial.
+
+5. Not run
+==========
+
+The ECO, the threshold swap, the final stage, the views, the partition's
+sign-off, the top run on its views and the own checks were not reached.
