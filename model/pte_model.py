@@ -528,13 +528,15 @@ class Port:
             self.protocol_error(sender)
             return DataResult("error")
 
-        # Faults of a stale data frame are not errors
+        # Faults of a stale data frame are not errors. A well-formed header
+        # counts its BEATS, a malformed one the payload beats received.
         beats = data[20]
         payload = frame[1:]
+        header_formed = not first.eop and not first.error and 1 <= beats <= MAX_CHUNK_BEATS
         if self.is_stale(sender, data[16]):
-            self.count("STALE_COUNT", len(payload))
+            self.count("STALE_COUNT", beats if header_formed else len(payload))
             return DataResult("stale")
-        if first.eop or first.error or not 1 <= beats <= MAX_CHUNK_BEATS:
+        if not header_formed:
             self.protocol_error(sender)
             return DataResult("error")
 
@@ -567,7 +569,7 @@ class Port:
 
         # Stale
         if context.state == State.DISABLED or epoch != context.epoch:
-            self.count("STALE_COUNT", len(payload))
+            self.count("STALE_COUNT", beats)
             return DataResult("stale")
 
         # Protocol error

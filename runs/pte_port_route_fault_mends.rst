@@ -72,6 +72,15 @@ SRAM read (-34.8 ps) and ``record_head`` into the outstanding counts
 inserted 4,893 hold buffers, almost all on scan chain paths (3,519 drive
 an SI pin), as in earlier runs.
 
+A timing session on the repaired global route with the partition's shift
+constraints, which now leave ``scan_en`` free, gave the scan enable's paths
+below. Their hold is met by the flow's functional hold repair, since both
+modes give ``scan_en`` the same hold budget::
+
+    PROBE scan_en SS max 4790.475098 u_write_issuer/early_data[245]$_DFF_P_/SE
+    PROBE scan_en SS min 58.077988 u_write_issuer/wr_addr[39]$_DFF_P_/SE
+    PROBE scan_en FF min 18.353472 u_write_issuer/wr_addr[39]$_DFF_P_/SE
+
 The detailed route converges more slowly than P18's eight passes. Its
 marker counts after each pass are listed below.
 

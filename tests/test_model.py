@@ -892,6 +892,18 @@ def test_faults_of_a_stale_frame_are_not_errors():
     assert port.counters["ERROR_COUNT"] == 0
 
 
+@pytest.mark.parametrize("beats, received, counted", [(4, 4, 4), (4, 2, 4), (4, 6, 4),
+                                                     (0, 2, 2), (200, 3, 3)])
+def test_stale_count_of_a_stale_frame(beats, received, counted):
+    _, port = port_with(0)
+    port.announce(0, 0, 4)
+    grant = port.grant()
+    frame = model.data_frame(0, (grant.epoch + 1) % 256, 0, beats, payload_beats=received)
+    assert port.receive_frame(frame).outcome == "stale"
+    assert port.counters["STALE_COUNT"] == counted
+    assert port.counters["ERROR_COUNT"] == 0
+
+
 def unknown_type():
     frame = model.announce_frame(0, Descriptor(0, 4))
     data = bytearray(frame[0].data)
