@@ -457,10 +457,11 @@ whose data has not yet landed.
 
 Events for one sender that take effect in one cycle do so in the order
 halt, command drops, command adds, sender reset, announcement. Each later
-event sees the state that the earlier ones left.
+event sees the state that the earlier ones left. A ninth descriptor halts
+its sender at the announcement's place in this order.
 
-A protocol error or a NoC drop of a frame's beats (section 8.3) is judged in
-the cycle in which it is seen, against the state and epoch that the halt and
+Any other protocol error, and a NoC drop of a frame's beats (section 8.3),
+is judged in the cycle in which it is seen, against the state and epoch that the halt and
 the command of that cycle leave, and before that cycle's sender reset. Its
 halt takes effect in the next cycle, ahead of that cycle's command. For
 example, an announcement in the cycle of a drop is a hint, a fault of a data
