@@ -92,9 +92,20 @@ Pass   Markers   Minutes
 2      10,526    26
 3      6,401     25
 4      5,966     18
+5      5,599     17
+6      5,489     22
+7      5,463     22
 =====  ========  =======
 
-@DRT@
+From pass 4 on the count stalls, as the routes of runs P10 and P15's first
+attempt did at about 3,000 markers (records P-I and P-K), while the clean
+route of record P-F had 129 markers after its fourth pass and P18's route
+ended after eight. The flow is that of run P20 but for the ``scan_en`` setup exception,
+which moves no cell before the clock tree, and the scan enable's hold
+needed no buffer. The RTL adds the judged state and step buses (256 bits
+from the sender contexts into three new 64-way selects of the grant
+state), about 370 cells at synthesis. Which of these the markers follow
+was not read. The stop of the session ended the run in its detailed route.
 
 4. Top trial on this run's tree
 ===============================
