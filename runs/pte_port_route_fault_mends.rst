@@ -104,8 +104,36 @@ ended after eight. The flow is that of run P20 but for the ``scan_en`` setup exc
 which moves no cell before the clock tree, and the scan enable's hold
 needed no buffer. The RTL adds the judged state and step buses (256 bits
 from the sender contexts into three new 64-way selects of the grant
-state), about 370 cells at synthesis. Which of these the markers follow
-was not read. The stop of the session ended the run in its detailed route.
+state), about 370 cells at synthesis. The markers' places were not read.
+The stop of the session ended the run in its detailed route.
+
+To compare, the RTL of commit 664e93b (that of P20) was placed again with
+P20's flow, and both placed databases were given a global route of their
+own with the route stage's layers and adjustment, before any clock tree.
+The figures below come from those sessions and the placement reports.
+
+===============================  ==============  ==============
+Figure                           RTL 664e93b     RTL d39dc95
+===============================  ==============  ==============
+Cells at synthesis               57,435          57,800
+Cells after placement            57,005          57,526
+Cells of the grant state         10,743          11,305
+Placement, setup                 +53.7 ps        +8.7 ps
+Global route wire length         563,581 um      577,805 um
+Global route use, all layers     36.96%          37.86%
+Global route use, M4             36.10%          36.90%
+Global route use, M6             17.05%          20.07%
+===============================  ==============  ==============
+
+The new RTL leaves placement with 45 ps less setup slack, so timing-driven
+placement and repair work harder on it, and its grant state grows by 562
+cells. The new paths run from ``command_apply``, which fans out to all 64
+sender contexts, through their judged state and steps and the grant
+state's new selects into ``error_halt``. By reasoning, the stall follows
+from this cluster. A change that takes the judged state and steps off
+these buses, computing them in the grant state for the three selected
+senders from the state select it already has, its own ``error_halt`` and
+the two mask bits of each selected sender, was not tried.
 
 4. Top trial on this run's tree
 ===============================
