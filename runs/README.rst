@@ -89,8 +89,9 @@ T19  pte_top   8065775, P20    sign-off      0.0       0            +7.8     0  
                 views           without lvs
 P31  pte_port  d0fdff3         place,        +4.5      0            +7.7     n/a       n/a    not kept    P-M
                                first start
-P31  pte_port  d39dc95         global route  -0.0      -0.0         +6.3     0         n/a    not kept    P-M
-                               after repair
+P31  pte_port  d39dc95         detailed      -0.0 at   -0.0         +6.3     0         5,463  not kept    P-M
+                               route         global
+                               stopped       route
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records

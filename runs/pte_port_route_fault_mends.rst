@@ -105,7 +105,7 @@ which moves no cell before the clock tree, and the scan enable's hold
 needed no buffer. The RTL adds the judged state and step buses (256 bits
 from the sender contexts into three new 64-way selects of the grant
 state), about 370 cells at synthesis. The markers' places were not read.
-The stop of the session ended the run in its detailed route.
+The run was stopped in its ninth pass, since the count no longer fell.
 
 To compare, the RTL of commit 664e93b (that of P20) was placed again with
 P20's flow, and both placed databases were given a global route of their
@@ -129,11 +129,33 @@ The new RTL leaves placement with 45 ps less setup slack, so timing-driven
 placement and repair work harder on it, and its grant state grows by 562
 cells. The new paths run from ``command_apply``, which fans out to all 64
 sender contexts, through their judged state and steps and the grant
-state's new selects into ``error_halt``. By reasoning, the stall follows
-from this cluster. A change that takes the judged state and steps off
-these buses, computing them in the grant state for the three selected
-senders from the state select it already has, its own ``error_halt`` and
-the two mask bits of each selected sender, was not tried.
+state's new selects into ``error_halt``. A change that takes the judged
+state and steps off these buses was then tried and not kept. It computed
+the judged state and steps in the grant state for the three selected
+senders, from the state select that it already has, its own ``error_halt``
+and the two mask bits of each selected sender. It did not move the
+figures, so the buses are not shown to be the cause.
+
+==============================  ==============
+Figure                          Trial
+==============================  ==============
+Cells at synthesis              57,717
+Cells after placement           57,293
+Cells of the grant state        11,535
+Placement, setup                +6.4 ps
+Global route wire length        574,667 um
+Global route use, all layers    37.63%
+Global route use, M6            20.99%
+==============================  ==============
+
+Its worst placement path runs from ``token_size`` through the grant
+state's chunk arithmetic into ``picks_left``, and P31's from
+``token_size`` into ``eligible_flop``. The old RTL's placement left every
+path at +53.7 ps or more. The placement slack of
+this path class moves by tens of picoseconds between netlists, so it does
+not single out the new logic either. The route stage now reports its
+markers every third pass instead of every tenth, so that the next run
+shows where a stalled route's markers lie.
 
 4. Top trial on this run's tree
 ===============================

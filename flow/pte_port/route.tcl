@@ -94,9 +94,11 @@ if {$antenna_count > 0} {
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# Markers are reported every third pass, so that a route that stalls shows
+# where its markers lie long before it ends.
 detailed_route \
     -output_drc           $report_dir/6_2_route_drc.rpt \
-    -drc_report_iter_step 10 \
+    -drc_report_iter_step 3 \
     -verbose              1
 
 set antenna_count [check_antennas -report_file $report_dir/6_2_antennas.txt]
