@@ -8,6 +8,12 @@
 # chain i runs from scan_in[i] westward along the lower half of band i and back
 # east along its upper half to scan_out[i]. SDFH has only QN, so every chain
 # inverts at each stage.
+#
+# Each half band is walked in windows of WINDOW_UM, and inside a window the
+# flops of one clock net follow each other. Sibling gated clocks differ by up
+# to about 25 ps at FF after the clock tree, so a chain that alternates
+# between the write queue's entries needed a hold buffer at almost every
+# stage (2,746 on the write issuer's SI pins in run P31).
 
 import sys
 
@@ -42,14 +48,39 @@ def centre(inst):
 # Order
 # ------------------------------------------------------------------------------
 
+WINDOW_UM = 10.0
+
+
+def clock_net(inst):
+    net = inst.findITerm("CLK").getNet()
+    return net.getName() if net is not None else ""
+
+
+def sweep(half_band, westward):
+    direction = -1 if westward else 1
+    windows = {}
+    for inst in half_band:
+        windows.setdefault(int(centre(inst)[0] / dbu // WINDOW_UM), []).append(inst)
+    ordered = []
+    for window in sorted(windows, key=lambda key: direction * key):
+        groups = {}
+        for inst in windows[window]:
+            groups.setdefault(clock_net(inst), []).append(inst)
+
+        # The clock that ended the last window goes first.
+        last = clock_net(ordered[-1]) if ordered else None
+        for clock in sorted(groups, key=lambda name: (name != last, name)):
+            ordered += sorted(groups[clock], key=lambda inst: (direction * centre(inst)[0],
+                                                               centre(inst)[1], inst.getName()))
+    return ordered
+
+
 flops.sort(key=lambda inst: (centre(inst)[1], centre(inst)[0], inst.getName()))
 chains = []
 for index in range(CHAINS):
     band = flops[index * len(flops) // CHAINS:(index + 1) * len(flops) // CHAINS]
     half = len(band) // 2
-    lower = sorted(band[:half], key=lambda inst: -centre(inst)[0])
-    upper = sorted(band[half:], key=lambda inst: centre(inst)[0])
-    chains.append(lower + upper)
+    chains.append(sweep(band[:half], True) + sweep(band[half:], False))
 
 # ------------------------------------------------------------------------------
 # Stitch
@@ -90,7 +121,9 @@ for index, chain in enumerate(chains):
 
     length = sum(abs(centre(a)[0] - centre(b)[0]) + abs(centre(a)[1] - centre(b)[1])
                  for a, b in zip(chain, chain[1:])) / dbu
+    changes = sum(clock_net(a) != clock_net(b) for a, b in zip(chain, chain[1:]))
     lines.append(f"chain {index}  flops {len(chain):6d}  length_um {length:9.1f}  "
+                 f"clock_changes {changes:5d}  "
                  f"first {chain[0].getName()}  last {chain[-1].getName()}")
 
 with open(report, "w") as handle:
