@@ -139,12 +139,22 @@ define expect_failure
 	@echo "$(1): fails its bad input as expected"
 endef
 
+# The scan enable's bad input is the top's shift SDC with scan_en held at 1
+# by case analysis, which leaves the scan enable row with no timed path.
 own-checks-selftest:
 	$(call expect_failure,flat_timing,FAIL func SS all setup -[0-9],\
 	    $(CHECKS_PYTHON) checks/flat_timing.py --port-netlist $(CHECK_PORT_NETLIST) \
 	    --top-netlist $(CHECK_TOP_NETLIST) --port-spef $(CHECK_PORT_SPEF) --top-spef $(CHECK_TOP_SPEF) \
 	    --sdc $(CASES)/own_check_flat_timing_MODE.sdc --modes func --corners SS $(FLAT_CLOCK_FLAG) \
 	    --threads $(CHECKS_THREADS) --out $(SELFTEST_OUT)/flat_timing)
+	@mkdir -p $(SELFTEST_OUT)
+	{ cat constraints/pte_top.shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } \
+	    > $(SELFTEST_OUT)/scan_en_held_shift.sdc
+	$(call expect_failure,flat_timing_scan_enable,FAIL shift SS scan_enable: no timed setup path,\
+	    $(CHECKS_PYTHON) checks/flat_timing.py --port-netlist $(CHECK_PORT_NETLIST) \
+	    --top-netlist $(CHECK_TOP_NETLIST) --port-spef $(CHECK_PORT_SPEF) --top-spef $(CHECK_TOP_SPEF) \
+	    --sdc $(SELFTEST_OUT)/scan_en_held_MODE.sdc --modes shift --corners SS $(FLAT_CLOCK_FLAG) \
+	    --threads $(CHECKS_THREADS) --out $(SELFTEST_OUT)/flat_timing_scan_enable)
 	$(call expect_failure,spef_stitch_top_piece,u_part0/y\[0\]: the partition piece .* has no top piece,\
 	    $(CHECKS_PYTHON) checks/spef_stitch.py --top-spef $(CASES)/own_check_spef_stitch/top_no_link.spef \
 	    --port-spef $(CASES)/own_check_spef_stitch/port.spef --port-netlist $(CASES)/own_check_spef_stitch/port.v \

@@ -18,7 +18,7 @@ KIT_MODELS = "platforms/asap7/verilog/stdcell"
 KIT_FILES = ["asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
              "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
              "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
-PORT_CHAIN = re.compile(r"^chain (\d+)\s+flops\s+(\d+)\s+length_um\s+\S+\s+first \S+\s+last \S+$")
+PORT_CHAIN = re.compile(r"^chain (\d+)\s+flops\s+(\d+)\s+length_um\s+\S+\s+clock_changes\s+\d+\s+first \S+\s+last \S+$")
 TOP_CHAIN = re.compile(r"^chain (\d+)\s+spine flops\s+(\d+)\s+lockup latches\s+(\d+)$")
 RESULT = re.compile(r"^CHAIN (\d) (pass|fail) length (\d+) polarity (\d) (.*)$")
 

@@ -615,7 +615,10 @@ control flops, so that standard-cell power stays at most 15% of full load.
 
 Each level has eight scan chains. The partition's flops are swapped to scan
 flops and stitched on the placed database, and ``scan_out`` is tied low in
-the RTL until then. At the top the eight chains each run through the spine
+the RTL until then. Each partition chain covers one eighth of the flops,
+taken in bands from south to north. Within windows of 10 um along its band
+it links the flops of one clock net in turn, because neighbouring flops on
+different gated clocks would need hold delay between them. At the top the eight chains each run through the spine
 and the four partitions. A chain leaves each partition through a lockup
 latch in front of its ``scan_out`` and leaves the spine segment through a
 lockup latch in front of the next partition's ``scan_in``, because the
