@@ -59,6 +59,38 @@ module pte_ahb_master (
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Target in a fabric reset
+  // ---------------------------------------------------------------------------
+
+  // Every subordinate drives HREADYOUT high while hresetn is low (AMBA
+  // AHB-Lite, reset), from the first hclk edge after its fall at the latest
+  // (interface section 2.3). The reset at time 0 has no fall and is not
+  // judged, and an edge at the instant of a fall is not after it.
+  bit      reset_fallen = 1'b0;
+  realtime reset_fall_time;
+  int      reset_edges;
+
+  always @(negedge hresetn) begin
+    reset_fallen    = 1'b1;
+    reset_fall_time = $realtime;
+    reset_edges     = 0;
+  end
+
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b0) begin
+      reset_fallen = 1'b0;
+    end else if (reset_fallen && $realtime > reset_fall_time) begin
+      reset_edges++;
+      if (hreadyout !== 1'b1) begin
+        fail($sformatf("AHB HREADYOUT %b at hclk edge %0d of a fabric reset that fell at %0.3f ns%s",
+                       hreadyout, reset_edges, reset_fall_time,
+                       busy ? $sformatf(", during a transfer at %03h", haddr) : ""));
+        reset_fallen = 1'b0;
+      end
+    end
+  end
+
   function automatic void go_idle();
     hsel   = 1'b0;
     htrans = TRANS_IDLE;

@@ -3024,24 +3024,11 @@ module pte_top_tb;
     sample_check();
   endtask
 
-  // HREADYOUT at every hclk edge while hresetn is low
-  int edges_in_reset   = 0;
-  int ready_low_edges[$];
-
-  always @(posedge hclk) begin
-    if (hresetn === 1'b0) begin
-      edges_in_reset++;
-      if (ahb_hreadyout !== 1'b1) ready_low_edges.push_back(edges_in_reset);
-    end else begin
-      edges_in_reset = 0;
-    end
-  end
-
   // A fabric reset falls at each quarter hclk period of a SCRATCH write's
   // data phase, and the master, in reset too, drives other write data from
-  // then on. SCRATCH then reads the written value or the one before it, and
-  // HREADYOUT is high at every hclk edge while hresetn is low, as every
-  // AMBA AHB-Lite subordinate drives it in reset.
+  // then on. SCRATCH then reads the written value or the one before it. The
+  // AHB master model judges HREADYOUT in each of these resets, as in every
+  // other.
   task automatic resets_fabric_in_data_phase();
     logic [31:0] value;
     logic [31:0] previous;
@@ -3054,7 +3041,6 @@ module pte_top_tb;
     int          taken   = 0;
     int          dropped = 0;
     real         fall_ns;
-    string       edge_list;
     edges = u_ahb.hclk_edges;
     reg_write(SPINE_SCRATCH, 32'd0);
     steps = 4 * (u_ahb.hclk_edges - edges - 1);
@@ -3066,7 +3052,6 @@ module pte_top_tb;
       fall_ns  = (real'(k) + 0.5) * hclk_period_ns / 4.0;
       reg_write(SPINE_SCRATCH, previous);
       u_ahb.reset_hwdata = driven;
-      ready_low_edges.delete();
       fork
         ahb_write(SPINE_SCRATCH, written, response);
         begin
@@ -3077,12 +3062,6 @@ module pte_top_tb;
           fabric_reset(minimum_reset_ns);
         end
       join
-      if (ready_low_edges.size() > 0) begin
-        edge_list = "";
-        foreach (ready_low_edges[i]) edge_list = {edge_list, $sformatf(" %0d", ready_low_edges[i])};
-        fail($sformatf("HREADYOUT low at hclk edges%s after hresetn fell %0.2f ns into the data phase of a SCRATCH write",
-                       edge_list, fall_ns));
-      end
 
       // From the fourth hclk edge on an access is taken; it may find the
       // write still in flight
