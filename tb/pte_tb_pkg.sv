@@ -27,6 +27,7 @@ package pte_tb_pkg;
   localparam int KIND_STALE     = 2;
   localparam int KIND_OPTIONAL  = 3;
   localparam int KIND_RECONCILE = 4;
+  localparam int KIND_MAYBE     = 5;
 
   // ---------------------------------------------------------------------------
   // Run state common to the bench modules
@@ -293,6 +294,18 @@ package pte_tb_pkg;
     logic [41:0] tentative_bases[$];
     int          tentative_lengths[$];
 
+    // Masks of a command in flight that names this sender, and the state
+    // and epoch that a protocol error of its window leaves if the command
+    // came first
+    bit          in_command    = 1'b0;
+    bit          command_drop  = 1'b0;
+    bit          command_add   = 1'b0;
+    bit          command_reset = 1'b0;
+    bit          order_unsure  = 1'b0;
+    bit          applied_early = 1'b0;
+    int          other_state;
+    logic [7:0]  other_epoch;
+
     function SenderRecord copy();
       SenderRecord other = new;
       other.state        = state;
@@ -393,9 +406,13 @@ package pte_tb_pkg;
     int          tentative_taken;
     int          order_ends;
     int          late_old_grants;
+    int          window_faults;
+    int          window_fault_first;
+    int          window_command_first;
     int          abandoned_ended;
     int          abandoned_then_granted;
     int          grants_per_sender [SENDERS];
+    longint      last_grant_cycle [SENDERS];
 
     function new(int port_number);
       port = port_number;
@@ -413,6 +430,7 @@ package pte_tb_pkg;
         announces_in_flight[s] = 0;
         weight[s] = 1;
         grants_per_sender[s] = 0;
+        last_grant_cycle[s]  = -1;
       end
       token_size    = 64;
       link_limit    = 1024;
@@ -525,6 +543,89 @@ package pte_tb_pkg;
       end
     endfunction
 
+    // State and epoch steps of the command in flight
+    function void command_outcome(SenderRecord r, inout int state, inout int steps);
+      if (r.command_drop) begin
+        state = DISABLED;
+        steps++;
+      end
+      if (r.command_add && state == DISABLED) begin
+        state = STOPPED;
+        steps++;
+      end
+      if (r.command_reset && state == HALTED) begin
+        state = STOPPED;
+        steps++;
+      end
+    endfunction
+
+    // A protocol error of a sender that a command in flight names is judged
+    // on one side of the command's cycle, which the scoreboard does not know
+    // (sections 4.5 and 6.7). It is taken first, as in any other cycle, the
+    // counters take the range of both orders, and a state or epoch that the
+    // orders leave apart is settled from SENDER_STATUS once the command has
+    // completed. A fault of a data frame is stale if the command steps the
+    // epoch first. Returns whether it may be stale.
+    function bit window_error(int s, bit data_frame);
+      SenderRecord r           = sender[s];
+      int          first_state = r.state;
+      int          first_steps = 0;
+      int          later_state = r.state;
+      int          later_steps = 0;
+      bit          stale       = 1'b0;
+      window_faults++;
+      if (first_state == STOPPED || first_state == RUNNING) begin
+        first_state = HALTED;
+        first_steps = 1;
+      end
+      command_outcome(r, first_state, first_steps);
+      command_outcome(r, later_state, later_steps);
+      if (data_frame && later_steps > 0) begin
+        stale = 1'b1;
+      end else if (later_state == STOPPED || later_state == RUNNING) begin
+        later_state = HALTED;
+        later_steps++;
+      end
+      if (port == trace_port && (s == trace_sender || trace_sender == SENDERS))
+        $display("TRACE cycle %0d port %0d sender %0d: protocol error in a command's window, state %0d or %0d after it",
+                 cycle, port, s, first_state, later_state);
+      error_high++;
+      if (!stale) error_low++;
+      if (first_state != later_state || first_steps != later_steps) begin
+        r.order_unsure = 1'b1;
+        r.other_state  = later_state;
+        r.other_epoch  = r.epoch + 8'(later_steps);
+      end
+      if (r.state == STOPPED || r.state == RUNNING) begin
+        retire(s);
+        r.state = HALTED;
+      end
+      return stale;
+    endfunction
+
+    function void frame_error(int s, bit data_frame);
+      if (sender[s].in_command) void'(window_error(s, data_frame));
+      else protocol_error(s);
+    endfunction
+
+    function void settle_window(int s, logic [31:0] status);
+      SenderRecord r = sender[s];
+      if (!r.order_unsure) return;
+      r.order_unsure = 1'b0;
+      if (status[1:0] == 2'(r.state) && status[15:8] == r.epoch) begin
+        window_fault_first++;
+      end else if (status[1:0] == 2'(r.other_state) && status[15:8] == r.other_epoch) begin
+        r.state = r.other_state;
+        r.epoch = r.other_epoch;
+        window_command_first++;
+      end else begin
+        fail($sformatf("%s: SENDER_STATUS %08h after a protocol error met a command, state %0d with epoch %0d or state %0d with epoch %0d expected",
+                       where(s), status, r.state, r.epoch, r.other_state, r.other_epoch));
+        r.state = int'(status[1:0]);
+        r.epoch = status[15:8];
+      end
+    endfunction
+
     function void announce(int s, logic [41:0] base, int length);
       SenderRecord r = sender[s];
       if (port == trace_port && (s == trace_sender || trace_sender == SENDERS))
@@ -557,6 +658,12 @@ package pte_tb_pkg;
     function void command_begin(logic [63:0] drop, logic [63:0] add, logic [63:0] reset);
       for (int s = 0; s < SENDERS; s++) begin
         SenderRecord r = sender[s];
+        r.in_command    = drop[s] || add[s] || reset[s];
+        r.command_drop  = drop[s];
+        r.command_add   = add[s];
+        r.command_reset = reset[s];
+        r.order_unsure  = 1'b0;
+        r.applied_early = 1'b0;
         if (drop[s] || (add[s] && r.state == DISABLED) || (reset[s] && r.state == HALTED)) begin
           r.pending = 1'b1;
           r.met_bases.delete();
@@ -571,30 +678,50 @@ package pte_tb_pkg;
       end
     endfunction
 
+    function void apply_command(int s, bit drop, bit add, bit reset);
+      SenderRecord r = sender[s];
+      r.pending    = 1'b0;
+      r.in_command = 1'b0;
+      if (drop) begin
+        retire(s);
+        r.state = DISABLED;
+      end
+      if (add && r.state == DISABLED) begin
+        retire(s);
+        r.state = STOPPED;
+      end
+      if (reset && r.state == HALTED) begin
+        retire(s);
+        r.state = STOPPED;
+      end
+
+      // An announcement in or after the command's cycle is queued in the new context
+      if (r.state == STOPPED && r.met_bases.size() > 0) begin
+        r.tentative_bases   = r.met_bases;
+        r.tentative_lengths = r.met_lengths;
+      end
+      r.met_bases.delete();
+      r.met_lengths.delete();
+    endfunction
+
     function void command_end(logic [63:0] drop, logic [63:0] add, logic [63:0] reset);
       for (int s = 0; s < SENDERS; s++) begin
-        SenderRecord r = sender[s];
-        r.pending = 1'b0;
-        if (drop[s]) begin
-          retire(s);
-          r.state = DISABLED;
-        end
-        if (add[s] && r.state == DISABLED) begin
-          retire(s);
-          r.state = STOPPED;
-        end
-        if (reset[s] && r.state == HALTED) begin
-          retire(s);
-          r.state = STOPPED;
-        end
+        if (sender[s].applied_early) sender[s].applied_early = 1'b0;
+        else apply_command(s, drop[s], add[s], reset[s]);
+      end
+    endfunction
 
-        // An announcement in or after the command's cycle is queued in the new context
-        if (r.state == STOPPED && r.met_bases.size() > 0) begin
-          r.tentative_bases   = r.met_bases;
-          r.tentative_lengths = r.met_lengths;
-        end
-        r.met_bases.delete();
-        r.met_lengths.delete();
+    // A grant of the epoch that the command in flight leaves its sender
+    // shows that the command has applied, before its write has completed
+    function void command_seen(int s, logic [7:0] epoch);
+      SenderRecord r     = sender[s];
+      int          state = r.state;
+      int          steps = 0;
+      if (!r.in_command || r.order_unsure) return;
+      command_outcome(r, state, steps);
+      if (steps > 0 && epoch == r.epoch + 8'(steps)) begin
+        apply_command(s, r.command_drop, r.command_add, r.command_reset);
+        r.applied_early = 1'b1;
       end
     endfunction
 
@@ -749,7 +876,7 @@ package pte_tb_pkg;
         logic [63:0] descriptor = beat.data[8*16 +: 64];
         if (announces_in_flight[s] > 0) announces_in_flight[s]--;
         if (beat.error || !beat.eop || descriptor[57:42] == 16'd0) begin
-          protocol_error(s);
+          frame_error(s, 1'b0);
         end else begin
           announce(s, descriptor[41:0], int'(descriptor[57:42]));
         end
@@ -758,7 +885,7 @@ package pte_tb_pkg;
 
       // Other opcodes
       if (opcode != OP_DATA) begin
-        protocol_error(s);
+        frame_error(s, 1'b0);
         return;
       end
 
@@ -791,14 +918,18 @@ package pte_tb_pkg;
             stale_high += beats;
           end
         end else if (beat.error || beat.eop || beats == 0 || beats > 64) begin
-          protocol_error(s);
+          if (r.in_command) begin
+            if (window_error(s, 1'b1)) frame_kind = KIND_MAYBE;
+          end else begin
+            protocol_error(s);
+          end
         end else if (r.pending) begin
           frame_kind = KIND_OPTIONAL;
           frame_base = (r.bases.size() > 0) ? r.bases[0] : '0;
         end else if (r.state != RUNNING || r.bases.size() == 0 || r.abandoned ||
                      offset != r.land_offset || beats > r.outstanding ||
                      offset + beats > r.lengths[0]) begin
-          protocol_error(s);
+          frame_error(s, 1'b1);
         end else begin
           frame_base = r.bases[0];
           frame_kind = uncertain ? KIND_RECONCILE : KIND_ACCEPT;
@@ -824,20 +955,25 @@ package pte_tb_pkg;
           stale_low++;
           stale_high++;
         end
+        KIND_MAYBE: stale_high++;
         KIND_OPTIONAL: begin
           expect_write(s, i, beat, 1'b1);
           stale_high++;
+          if ((beat.error || (beat.eop && i < frame_beats - 1)) && sender[s].in_command) begin
+            void'(window_error(s, 1'b1));
+            frame_kind = KIND_IGNORE;
+          end
           if (beat.eop || i + 1 >= frame_beats) frame_kind = KIND_IGNORE;
         end
         KIND_ACCEPT, KIND_RECONCILE: begin
           if (beat.error || (beat.eop && i < frame_beats - 1) || i >= frame_beats) begin
             frame_kind = KIND_IGNORE;
-            protocol_error(s);
+            frame_error(s, 1'b1);
           end else if (!beat.eop && i == frame_beats - 1) begin
             // The overrun shows only on the next beat, so this beat may land or not
             expect_write(s, i, beat, 1'b1);
             frame_kind = KIND_IGNORE;
-            protocol_error(s);
+            frame_error(s, 1'b1);
           end else begin
             if (i == 0 && first_payload_cycle < 0) first_payload_cycle = cycle;
             expect_write(s, i, beat, frame_kind == KIND_RECONCILE);
@@ -851,8 +987,9 @@ package pte_tb_pkg;
     // A sop inside an open frame is a fault of that frame, seen at the sop,
     // which starts the new frame (section 4.5)
     function void rx_cut();
-      if (frame_kind == KIND_ACCEPT || frame_kind == KIND_RECONCILE) protocol_error(frame_sender);
-      if (frame_kind == KIND_OPTIONAL) error_high++;
+      if (frame_kind == KIND_ACCEPT || frame_kind == KIND_RECONCILE) frame_error(frame_sender, 1'b1);
+      if (frame_kind == KIND_OPTIONAL && sender[frame_sender].in_command)
+        void'(window_error(frame_sender, 1'b1));
       frame_kind = KIND_IGNORE;
     endfunction
 
@@ -946,6 +1083,7 @@ package pte_tb_pkg;
         return 0;
       end
       grants_per_sender[s]++;
+      last_grant_cycle[s] = cycle;
       if (first_grant_cycle < 0) begin
         first_grant_cycle  = cycle;
         first_grant_sender = s;
@@ -987,6 +1125,7 @@ package pte_tb_pkg;
                  port, s, epoch, offset, beats);
 
       // Current epoch, else the grant side of an older one
+      command_seen(s, epoch);
       if (epoch == sender[s].epoch && sender[s].lengths.size() == 0 &&
           sender[s].tentative_bases.size() > 0) begin
         sender[s].bases   = sender[s].tentative_bases;

@@ -396,6 +396,12 @@ module pte_top_tb;
   endtask
 
   function automatic void finish_run();
+    for (int p = 0; p < PORTS; p++) begin
+      if (models[p] != null && models[p].window_faults > 0)
+        $display("port %0d: %0d protocol errors met a command on their sender in flight, %0d of them settled from SENDER_STATUS as judged before the command and %0d as after it",
+                 p, models[p].window_faults, models[p].window_fault_first,
+                 models[p].window_command_first);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -503,6 +509,16 @@ module pte_top_tb;
     models[p].command_begin(drop, add, reset);
     reg_write_body(port_address(p, COMMAND), 32'd1);
     models[p].command_end(drop, add, reset);
+
+    // A protocol error that met the command leaves one of two states
+    for (int s = 0; s < SENDERS; s++) begin
+      if (models[p].sender[s].order_unsure) begin
+        logic [31:0] status;
+        port_write_body(p, SENDER_SELECT, 32'(s));
+        port_read_body(p, SENDER_STATUS, status);
+        models[p].settle_window(s, status);
+      end
+    end
   endtask
 
 
@@ -1965,14 +1981,69 @@ module pte_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Cycle of a command
+  // ---------------------------------------------------------------------------
+
+  // The phases of clk and hclk repeat every 250 clk cycles, so a COMMAND
+  // write begun at the same point of that pattern applies the same number of
+  // cycles later, on every port. A helper sender picked in every cycle shows
+  // that cycle at TX: a grant computed before the command's cycle is sent
+  // and a later one is not (section 13), so its last grant frame leaves in
+  // the cycle after the command's, D cycles after its pick.
+  localparam int PHASE_CYCLES = 250;
+
+  int command_delay = -1;
+
+  function automatic longint aligned_cycle(int lead);
+    longint target = cycle + lead;
+    return target + (PHASE_CYCLES - target % PHASE_CYCLES) % PHASE_CYCLES + 3;
+  endfunction
+
+  // The masks are staged first, so that the write begins in the given cycle
+  task automatic timed_command(int p, logic [63:0] drop, logic [63:0] add, logic [63:0] reset,
+                               longint write_cycle);
+    stage_masks(p, drop, add, reset);
+    check(cycle < write_cycle, "bench: staging the masks ran past the command's write cycle");
+    wait_until_cycle(write_cycle);
+    command(p, drop, add, reset);
+  endtask
+
+  // Set between two falling edges, so that the NoC model takes it at the next one
+  task automatic noc_ready_at(int p, longint at_cycle, bit ready);
+    wait_until_cycle(at_cycle - 1);
+    #(period_ns / 4.0);
+    settings[p].noc_force_low = !ready;
+  endtask
+
+  // The helper is STOPPED with no other sender of the port eligible, and
+  // takes chunks of one beat, so that it is picked in every cycle from its
+  // first pick on, far below its outstanding limit (section 7.1)
+  task automatic find_command_delay(int p, int helper);
+    PortModel    m    = models[p];
+    logic [63:0] mask = 64'd1 << helper;
+    longint      write_cycle;
+    port_write(p, TOKEN_SIZE, 32'd1);
+    write_cycle = aligned_cycle(40);
+    void'(announce_at(p, helper, random_base(), 160, write_cycle - 24));
+    timed_command(p, mask, mask, '0, write_cycle);
+    wait_cycles(8);
+    command_delay = int'(m.last_grant_cycle[helper] - 1 - write_cycle);
+    check(m.last_grant_cycle[helper] > write_cycle,
+          $sformatf("bench: port %0d sender %0d had no grant up to the command", p, helper));
+    $display("a COMMAND write begun in cycle %0d of the clk and hclk pattern applies %0d cycles later",
+             write_cycle % PHASE_CYCLES, command_delay);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Faults that meet a context step of their own sender
   // ---------------------------------------------------------------------------
 
   // Register shadows taken from the design after a check has failed, so that
   // one fault is reported once
   task automatic resync_sender(int p, int s, logic [31:0] status);
-    models[p].sender[s].state = int'(status[1:0]);
-    models[p].sender[s].epoch = status[15:8];
+    models[p].sender[s].state        = int'(status[1:0]);
+    models[p].sender[s].epoch        = status[15:8];
+    models[p].sender[s].order_unsure = 1'b0;
   endtask
 
   task automatic resync_counter(int p, int word);
@@ -2072,82 +2143,264 @@ module pte_top_tb;
     check_counters(p);
   endtask
 
-  // Three 64-beat frames back to back, NoC ready low for 120 cycles from a
-  // cycle c between 3 and 9, beyond the rule of section 8.3, and a drop and
-  // add of their sender written in cycle c + 1, so that the first beat lost
-  // at the NoC moves across the command's cycle. The sender is halted only
-  // while the frame's epoch is current (sections 6.7 and 8.3), so it ends
-  // STOPPED, two epochs on if the command came first and three if the halt
-  // did, and never HALTED. A NoC halt counts no error, and every
-  // outstanding beat is returned.
-  task automatic contexts_noc_drop_meets_command(int p, int s);
-    PortModel    m    = models[p];
-    logic [63:0] mask = 64'd1 << s;
+  // One 64-beat frame, and NoC ready held low so that its first lost beat is
+  // judged in the cycle before a drop and add of its sender applies, or in
+  // that cycle (sections 6.7 and 8.3). A drop judged in the cycle before
+  // halts the sender, and the command then drops and adds the halted
+  // context, so the sender ends STOPPED three epochs on. A drop judged in
+  // the command's cycle finds the frame's epoch already old and halts
+  // nothing, so the sender ends STOPPED two epochs on. Neither counts an
+  // error, the rest of the frame counts in NOC_DROP_COUNT, and every
+  // outstanding beat is returned. A helper sender picked in every cycle
+  // shows the command's cycle in each trial.
+  localparam int NOC_HELD_BEATS = 7;
+
+  task automatic contexts_noc_drop_meets_command(int p, int s, int helper);
+    PortModel    m       = models[p];
+    logic [63:0] mask    = (64'd1 << s) | (64'd1 << helper);
     logic [31:0] status;
     logic [7:0]  epoch;
+    longint      write_cycle;
     longint      command_cycle;
+    longint      judged_cycle;
+    longint      low_cycle;
     longint      header_cycle;
+    longint      seen_command;
+    longint      seen_judged;
+    bit          halt_first;
     int          errors;
+    int          landed;
     int          outcomes [2] = '{0, 0};
     string       what;
     Frame        frame;
     settings[p].respond = 1'b0;
-    for (int low_start = 3; low_start <= 9; low_start++) begin
-      if (m.sender[s].state != STOPPED && m.sender[s].state != RUNNING) command(p, mask, mask, '0);
+    command(p, mask, mask, '0);
+    if (command_delay < 0) find_command_delay(p, helper);
+    stage_masks(p, mask, mask, '0);
+    for (int trial = 0; trial < 4; trial++) begin
+      halt_first = (trial % 2 == 0);
+      if (m.sender[s].state != STOPPED) command(p, mask, mask, '0);
 
-      // The phases of clk and hclk repeat every 250 clk cycles, so the
-      // command is written at the same point of an hclk period in every
-      // trial, and the frames move instead
-      command_cycle = cycle + 60 + 250 - (cycle + 60) % 250 + 3;
-      header_cycle  = command_cycle - low_start - 1;
-
-      // Three chunks granted, then their frames without a gap
-      void'(announce_at(p, s, random_base(), 192, -1));
-      wait_grants(p, s, 192, 300);
-      stage_masks(p, mask, mask, '0);
+      // One 64-beat chunk granted, then chunks of one beat for the helper
+      port_write(p, TOKEN_SIZE, 32'd64);
+      void'(announce_at(p, s, random_base(), 64, -1));
+      wait_grants(p, s, 64, 200);
+      port_write(p, TOKEN_SIZE, 32'd1);
       epoch  = m.sender[s].epoch;
       errors = m.error_low;
-      frame  = new;
-      for (int chunk = 0; chunk < 3; chunk++) begin
-        Frame part = data_frame(s, epoch, 64 * chunk, 64, 0);
-        foreach (part.beats[i]) frame.beats.push_back(part.beats[i]);
-      end
+
+      // Ready falls so that the port and the station fill up from a full
+      // pipeline, and the beat behind them is judged when it would have
+      // reached the NoC pins
+      write_cycle   = aligned_cycle(60);
+      command_cycle = write_cycle + command_delay;
+      judged_cycle  = command_cycle - longint'(halt_first);
+      low_cycle     = judged_cycle - NOC_HELD_BEATS;
+      header_cycle  = low_cycle - 20 - 20 * (trial / 2);
+      void'(announce_at(p, helper, random_base(), 160, header_cycle - 2));
+      frame = data_frame(s, epoch, 0, 64, 0);
       frame.start_cycle = header_cycle;
       inject(p, frame);
-      wait_until_cycle(header_cycle + low_start);
-      settings[p].noc_force_low = 1'b1;
-      wait_until_cycle(command_cycle);
-      m.command_begin(mask, mask, '0);
-      reg_write(port_address(p, COMMAND), 32'd1);
-      m.command_end(mask, mask, '0);
-      wait_until_cycle(header_cycle + low_start + 120);
-      settings[p].noc_force_low = 1'b0;
-      wait_until_cycle(header_cycle + 195 + 40);
+      wait_until_cycle(header_cycle);
+      landed = landed_total[p];
+      fork
+        timed_command(p, mask, mask, '0, write_cycle);
+        begin
+          noc_ready_at(p, low_cycle, 1'b0);
+          noc_ready_at(p, low_cycle + 20, 1'b1);
+        end
+      join
+      wait_until_cycle(header_cycle + 64 + 30);
 
-      what = $sformatf("after a drop and add written in cycle %0d of three data frames of epoch %0d, with NoC ready low from cycle %0d for 120 cycles (STOPPED with epoch %0d or %0d expected)",
-                       low_start + 1, epoch, low_start, epoch + 8'd2, epoch + 8'd3);
-      port_write(p, SENDER_SELECT, 32'(s));
-      port_read(p, SENDER_STATUS, status);
-      if (status == status_word(STOPPED, epoch + 8'd2, 0, 0)) begin
-        outcomes[0]++;
-      end else if (status == status_word(STOPPED, epoch + 8'd3, 0, 0)) begin
-        outcomes[1]++;
-        m.sender[s].epoch = epoch + 8'd3;
-      end else begin
-        fail($sformatf("port %0d sender %0d SENDER_STATUS %08h %s", p, s, status, what));
-        resync_sender(p, s, status);
-      end
+      // Where the lost beat and the command fell
+      landed       = landed_total[p] - landed;
+      seen_judged  = header_cycle + 1 + landed + DATA_LATENCY_DESIGN;
+      seen_command = m.last_grant_cycle[helper] - 1;
+      what = $sformatf("after a drop and add met a NoC drop of a data frame of epoch %0d judged %0d cycles before the command applied",
+                       epoch, command_cycle - judged_cycle);
+      check(seen_command == command_cycle,
+            $sformatf("bench: the command applied in cycle %0d, %0d was foreseen", seen_command,
+                      command_cycle));
+      check(seen_judged == judged_cycle,
+            $sformatf("bench: the first lost beat was judged in cycle %0d, %0d was intended (%0d beats landed)",
+                      seen_judged, judged_cycle, landed));
+      if (seen_command == command_cycle && seen_judged == judged_cycle) outcomes[halt_first]++;
+      expect_status(p, s, status_word(STOPPED, epoch + (halt_first ? 8'd3 : 8'd2), 0, 0), what,
+                    status);
+      resync_sender(p, s, status);
       expect_count(p, ERROR_COUNT, errors, "ERROR_COUNT", what);
+      expect_count(p, NOC_DROP_COUNT, 64 - landed, "NOC_DROP_COUNT", what);
       expect_range(p, LINK_COUNT, m.link_count, m.link_count, "LINK_COUNT");
 
       // Dropped beats are not followed by the scoreboard
       port_write(p, NOC_DROP_COUNT, 32'd0);
       m.clear_counter(NOC_DROP_COUNT);
     end
-    $display("port %0d sender %0d: %0d trials ended two epochs on, the command first, and %0d three epochs on, the NoC halt first",
-             p, s, outcomes[0], outcomes[1]);
-    check(outcomes[0] > 0 && outcomes[1] > 0, "bench: the lost beats did not cross the command's cycle");
+    $display("port %0d sender %0d: a NoC drop met a drop and add in %0d of 4 trials, %0d in the cycle before the command and %0d in its cycle",
+             p, s, outcomes[0] + outcomes[1], outcomes[1], outcomes[0]);
     command(p, mask, '0, '0);
+    port_write(p, TOKEN_SIZE, 32'd64);
+    settings[p].respond = 1'b1;
+    check_counters(p);
+  endtask
+
+  // A drop and add applies, and its sender's next announcement is
+  // classified in the cycle after. Where the command's cycle held a pick of
+  // the sender, the pick is stale and the descriptor takes the queue path,
+  // so its first grant leaves later than the 8 cycles of a direct load
+  // (specification, section 3.2). That pick comes from a message announced
+  // four cycles before the command's cycle. Without it the descriptor is
+  // loaded directly, and its grant leaves after 8 cycles, before the
+  // COMMAND write has completed. A helper sender picked in the third and
+  // second cycles before the command's, and dropped and added with it,
+  // shows the command's cycle, and no pick falls in the cycle before it.
+  task automatic contexts_announce_meets_pick(int p, int s, int helper);
+    PortModel    m    = models[p];
+    logic [63:0] mask = (64'd1 << s) | (64'd1 << helper);
+    longint      write_cycle;
+    longint      command_cycle;
+    longint      seen_command;
+    longint      latency;
+    string       what;
+    settings[p].respond = 1'b0;
+    command(p, mask, mask, '0);
+    if (command_delay < 0) find_command_delay(p, helper);
+    port_write(p, TOKEN_SIZE, 32'd1);
+    stage_masks(p, mask, mask, '0);
+    for (int trial = 0; trial < 2; trial++) begin
+      if (trial > 0) command(p, mask, mask, '0);
+      write_cycle   = aligned_cycle(40);
+      command_cycle = write_cycle + command_delay;
+
+      // Helper picks in cycles C - 3 and C - 2, the sender's first in C
+      void'(announce_at(p, helper, random_base(), 2, command_cycle - 7));
+      if (trial == 0) void'(announce_at(p, s, random_base(), 64, command_cycle - 4));
+      void'(announce_at(p, s, random_base(), 16, command_cycle - 1));
+      fork
+        timed_command(p, mask, mask, '0, write_cycle);
+        begin
+          wait_until_cycle(command_cycle + 4);
+          seen_command         = m.last_grant_cycle[helper] - 1;
+          m.first_grant_cycle  = -1;
+          m.first_grant_sender = -1;
+        end
+      join
+      wait_until_cycle(command_cycle + GRANT_LATENCY_BOUND + 8);
+
+      latency = m.first_grant_cycle - (command_cycle - 1);
+      what = $sformatf("port %0d sender %0d: the first grant after a drop and add left %0d cycles after an announcement in the cycle before the command applied",
+                       p, s, latency);
+      what = {what, (trial == 0) ? string'(", which held a pick of the sender") :
+                                   string'(", with no pick in flight")};
+      check(seen_command == command_cycle,
+            $sformatf("bench: the command applied in cycle %0d, %0d was foreseen", seen_command,
+                      command_cycle));
+      check(m.first_grant_sender == s, $sformatf("%s, sender %0d granted first", what,
+                                                 m.first_grant_sender));
+      if (trial == 0) begin
+        check(latency > GRANT_LATENCY_DESIGN,
+              $sformatf("%s (more than %0d expected)", what, GRANT_LATENCY_DESIGN));
+      end else begin
+        check(latency == GRANT_LATENCY_DESIGN,
+              $sformatf("%s (%0d expected)", what, GRANT_LATENCY_DESIGN));
+      end
+      $display("%s", what);
+    end
+    command(p, mask, '0, '0);
+    port_write(p, TOKEN_SIZE, 32'd64);
+    settings[p].respond = 1'b1;
+    check_counters(p);
+  endtask
+
+  // A malformed data header of a STOPPED sender's current epoch, eop on the
+  // header or BEATS 0 with two payload beats, judged in the cycle before a
+  // drop and add of its sender applies, or in that cycle (sections 4.5 and
+  // 6.7). In the cycle before it is a protocol error that halts the sender,
+  // and the command then drops and adds the halted context, three epochs
+  // on. In the command's cycle the header's epoch is already old, so it is
+  // stale and its payload beats count in STALE_COUNT, two epochs on. The
+  // scoreboard takes either outcome for a header in the command's window,
+  // and this check holds it to the one of its cycle.
+  localparam int HEADER_FAULT_DEPTH = 2;
+
+  task automatic contexts_malformed_meets_command(int p, int s, int helper);
+    PortModel    m    = models[p];
+    logic [63:0] mask = (64'd1 << s) | (64'd1 << helper);
+    logic [31:0] status;
+    logic [7:0]  epoch;
+    longint      write_cycle;
+    longint      command_cycle;
+    longint      judged_cycle;
+    longint      seen_command;
+    bit          halt_first;
+    int          variant;
+    int          error_before;
+    int          stale_before;
+    int          windows;
+    int          errors;
+    int          stale;
+    int          outcomes [2] = '{0, 0};
+    string       names [2] = '{"eop on its header", "BEATS 0 and two payload beats"};
+    string       what;
+    beat_t       header;
+    Frame        frame;
+    settings[p].respond = 1'b0;
+    command(p, mask, mask, '0);
+    if (command_delay < 0) find_command_delay(p, helper);
+    port_write(p, TOKEN_SIZE, 32'd1);
+    stage_masks(p, mask, mask, '0);
+    for (int trial = 0; trial < 4; trial++) begin
+      variant    = trial / 2;
+      halt_first = (trial % 2 == 0);
+      if (m.sender[s].state != STOPPED) command(p, mask, mask, '0);
+      epoch        = m.sender[s].epoch;
+      error_before = m.error_low;
+      stale_before = m.stale_low;
+      windows      = m.window_faults;
+
+      // The header, judged in the cycle before the command's or in it
+      write_cycle   = aligned_cycle(40);
+      command_cycle = write_cycle + command_delay;
+      judged_cycle  = command_cycle - longint'(halt_first);
+      void'(announce_at(p, helper, random_base(), 160, write_cycle - 24));
+      header     = data_header(s, epoch, 0, (variant == 0) ? 1 : 0);
+      header.eop = (variant == 0);
+      frame      = new;
+      frame.beats.push_back(header);
+      if (variant == 1) begin
+        frame.beats.push_back(payload_beat(1'b0, 0));
+        frame.beats.push_back(payload_beat(1'b1, 0));
+      end
+      frame.start_cycle = judged_cycle - HEADER_FAULT_DEPTH;
+      inject(p, frame);
+      timed_command(p, mask, mask, '0, write_cycle);
+      wait_until_cycle(command_cycle + 30);
+
+      seen_command = m.last_grant_cycle[helper] - 1;
+      errors = halt_first ? 1 : 0;
+      stale  = halt_first ? 0 : 2 * variant;
+      what = $sformatf("after a data header of epoch %0d with %s judged %0d cycles before a drop and add of its sender applied",
+                       epoch, names[variant], command_cycle - judged_cycle);
+      check(seen_command == command_cycle,
+            $sformatf("bench: the command applied in cycle %0d, %0d was foreseen", seen_command,
+                      command_cycle));
+      check(m.window_faults == windows + 1,
+            "bench: the scoreboard did not take the header in the command's window");
+      if (seen_command == command_cycle) outcomes[halt_first]++;
+      expect_status(p, s, status_word(STOPPED, epoch + (halt_first ? 8'd3 : 8'd2), 0, 0), what,
+                    status);
+      resync_sender(p, s, status);
+      m.error_low  = error_before + errors;
+      m.error_high = error_before + errors;
+      m.stale_low  = stale_before + stale;
+      m.stale_high = stale_before + stale;
+      expect_count(p, ERROR_COUNT, m.error_low, "ERROR_COUNT", what);
+      expect_count(p, STALE_COUNT, m.stale_low, "STALE_COUNT", what);
+    end
+    $display("port %0d sender %0d: malformed data headers met a drop and add in %0d of 4 trials, %0d judged in the cycle before the command and %0d in its cycle",
+             p, s, outcomes[0] + outcomes[1], outcomes[1], outcomes[0]);
+    command(p, mask, '0, '0);
+    port_write(p, TOKEN_SIZE, 32'd64);
     settings[p].respond = 1'b1;
     check_counters(p);
   endtask
@@ -2487,9 +2740,11 @@ module pte_top_tb;
     contexts_churn();
     contexts_core_reset();
     contexts_error_meets_command(0, 12);
-    contexts_noc_drop_meets_command(1, 12);
+    contexts_noc_drop_meets_command(1, 12, 13);
     contexts_fault_after_halt(2, 12);
+    contexts_malformed_meets_command(2, 14, 15);
     contexts_sop_ends_payload(3, 12, 13);
+    contexts_announce_meets_pick(3, 40, 41);
     contexts_fault_meets_reset(0, 30, 31);
     contexts_stale_malformed(1, 30);
     check_pool();
