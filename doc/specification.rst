@@ -834,8 +834,10 @@ contexts          transitions, hints, halts, stale data, drop and add in mid-mes
                   core reset followed by ``EPOCH_BASE``, a MAC error and a NoC drop of a frame
                   whose sender a drop and add re-initializes while it arrives, a malformed
                   header right behind a halting frame, a full payload ended by a sop, a faulty
-                  header swept across its HALTED sender's reset, and malformed headers of an
-                  old epoch
+                  header swept across its HALTED sender's reset, malformed headers of an old
+                  epoch, a NoC drop and malformed headers judged in the cycle before a command
+                  applies and in its cycle, and an announcement in the cycle after a drop and
+                  add that meets a pick of its sender
 backpressure      ``mac_tx_ready`` low in random bursts, ``nocN_wr_ready`` low within the
                   stall limit and beyond it in mid-frame
 pool              four ports granting at the reserve, returns and credits, and the load
@@ -927,12 +929,12 @@ margin of 1.5 times. ``SENDERS`` stays 64, because the kit has the 256x64 and
 12.5 Mutant survivors
 ---------------------
 
-Sign-off's mutant check leaves seven survivors on the RTL of commit
-8065775, four in the partition's run P20 and three at the top in CI. The
-testbench cannot catch any of them with a check taken from the interface
-specification. Three change nothing at the ports, and four change only the
-cycle of a later grant frame, in cases where the interface specification
-fixes no cycle. The survivors are listed below.
+Sign-off's mutant check leaves six survivors, four in the partition's run
+P20 on the RTL of commit 8065775 and two at the top on the current RTL.
+The testbench cannot catch any of them with a check taken from the
+interface specification. Three change nothing at the ports, and three
+change only the cycle of a later grant frame, in cases where the interface
+specification fixes no cycle. The survivors are listed below.
 
 =========  ==================================================  =====================================
 Survivor   Change                                              Effect at the ports
@@ -947,8 +949,6 @@ P20 #102   word 1 valid bit not taken from the write           none
 Top #20    head of sender 25 of port 0 moved by a clear        the cycle in which a later descriptor
            without an announcement                             read meets an announcement
 Top #24    the same for sender 23 of port 2                    as #20
-Top #102   ``direct_load`` of port 3 ignores a held pick of    the new message's grant frames two
-           the announcing sender                               cycles earlier, same contents
 =========  ==================================================  =====================================
 
 Each mutation was applied by hand to a copy of the RTL outside the
@@ -1008,16 +1008,10 @@ contents. Only the bank of each slot changes (slot k lies in bank k[0]).
 The bank decides in which cycle a descriptor read that meets an
 announcement write waits (interface specification, section 13), and so
 the cycle of that message's first grant. The testbench runs reach the
-changed head 18 times on port 0 and 9 times on port 2 with identical
+changed head 18 times on port 0 and 10 times on port 2 with identical
 traces.
 
-Top #102. A held pick of a sender with no message loaded exists only when
-a drop and add, or a protocol error and a sender reset, stepped the sender
-in the cycle of its pick. The pick is then stale and returns its 64 beats in both
-versions. The mutant loads the announcement of the next cycle straight into
-both words, and the RTL sends it through the queue. In the directed case,
-a drop and add swept across a pick of port 3 with the sender's
-announcement one cycle later, the mutant's grant frames left two cycles
-earlier with the same contents. The interface specification fixes the
-grant latency only without contention (section 12.1), and a pick of the
-same sender in flight is contention.
+The top's mutant #102 made ``direct_load`` of port 3 ignore a held pick of
+the announcing sender. The contexts run now catches it. Its check of an
+announcement that meets a stale pick of its sender expects the first grant
+later than the 8 cycles of a direct load (section 3.2).
