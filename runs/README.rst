@@ -92,6 +92,8 @@ P31  pte_port  d0fdff3         place,        +4.5      0            +7.7     n/a
 P31  pte_port  d39dc95         detailed      -0.0 at   -0.0         +6.3     0         5,463  not kept    P-M
                                route         global
                                stopped       route
+P32  pte_port  d39dc95         final         +8.6      0            -16.3    0         0      10,702      P-N
+                               (flow 34b83b2)
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -136,4 +138,5 @@ T-Q     ``pte_top_route_grid_centred.rst``
 T-R     ``pte_top_route_input_slew.rst``
 T-S     ``pte_top_eco_second_slew.rst``
 P-M     ``pte_port_route_fault_mends.rst``
+P-N     ``pte_port_route_scan_order.rst``
 ======  =========================================
