@@ -245,12 +245,13 @@ BACK_ENV            = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow FLOW_THREADS=$(BACK_T
 
 BACK_TCL_COMMON    := flow/pte_port/corners.tcl flow/pte_port/reports.tcl flow/pte_port/settings.tcl
 
-.PHONY: pte_port-cts pte_port-route pte_port-eco pte_port-vt-swap pte_port-finish pte_port-views pte_port-back
+.PHONY: pte_port-cts pte_port-route pte_port-eco pte_port-vt-swap pte_port-hold-eco pte_port-finish pte_port-views pte_port-back
 
 pte_port-cts:      $(BACK_BUILD)/5_cts.odb
 pte_port-route:    $(BACK_BUILD)/6_route.odb
 pte_port-eco:      $(BACK_BUILD)/6_eco.odb
 pte_port-vt-swap:  $(BACK_BUILD)/6_vt.odb
+pte_port-hold-eco: $(BACK_BUILD)/6_hold.odb
 pte_port-finish:   $(BACK_BUILD)/6_final.gds
 pte_port-views:    $(BACK_VIEWS)/pte_port.lef
 pte_port-back:     pte_port-finish pte_port-views
@@ -356,11 +357,50 @@ $(BACK_BUILD)/6_vt.odb: $(BACK_STAMPS)/vt_swap.hash
 	mv $@.$(PORT_RUN) $@
 
 # ------------------------------------------------------------------------------
+# Hold ECO on the routed database
+# ------------------------------------------------------------------------------
+
+# The full reroute after the timing ECO moves short scan paths by up to
+# 20 ps at FF (run P32), so endpoints under the margin get hold cells on
+# the extracted routed database and only their nets are routed again.
+# The margin covers hold inside the partition reading up to 6 ps worse in
+# flat timing than alone.
+HOLD_ECO_MARGIN_PS := 8
+
+# The route step runs up to four times. After a DRT-1231 stop, the pins
+# named in its log lose their nets' wires for the next attempt.
+HOLD_ROUTE_ATTEMPTS := 1 2 3 4
+
+$(BACK_STAMPS)/hold_eco.hash: $(BACK_BUILD)/6_vt.odb FORCE
+	@$(STAMP) $@ --files $(BACK_BUILD)/6_vt.odb $(BACK_BUILD)/6_eco.spef $(PORT_FUNC_SDC) \
+	    $(BACK_TCL_COMMON) flow/pte_port/hold_eco.tcl flow/pte_port/hold_route.tcl \
+	    --values "margin=$(HOLD_ECO_MARGIN_PS)" "threads=$(BACK_THREADS)" "tools=$(TOOL_VERSIONS)"
+
+$(BACK_BUILD)/6_hold.odb: $(BACK_STAMPS)/hold_eco.hash
+	@mkdir -p $(BACK_LOGS) $(BACK_REPORTS)
+	rm -f $@ $(BACK_BUILD)/6_hold_placed.odb $(BACK_BUILD)/6_hold_clear.txt
+	$(BACK_ENV) STAGE_IN=$(BACK_BUILD)/6_vt.odb STAGE_OUT=$(BACK_BUILD)/6_hold_placed.odb \
+	    STAGE_SPEF_IN=$(BACK_BUILD)/6_eco.spef HOLD_ECO_MARGIN_PS=$(HOLD_ECO_MARGIN_PS) \
+	    $(BACK_OPENROAD) -log $(BACK_LOGS)/6_hold_eco.log flow/pte_port/hold_eco.tcl
+	touch $(BACK_BUILD)/6_hold_clear.txt
+	for attempt in $(HOLD_ROUTE_ATTEMPTS); do \
+	    log=$(BACK_LOGS)/6_hold_route_$$attempt.log; \
+	    $(BACK_ENV) STAGE_IN=$(BACK_BUILD)/6_hold_placed.odb STAGE_OUT=$@.$(PORT_RUN) \
+	        STAGE_SPEF_OUT=$(BACK_BUILD)/6_hold.spef STAGE_CLEAR=$(BACK_BUILD)/6_hold_clear.txt \
+	        $(BACK_OPENROAD) -log $$log flow/pte_port/hold_route.tcl && break; \
+	    grep -q 'DRT-1231' $$log || exit 1; \
+	    test $$attempt != 4 || exit 1; \
+	    sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log \
+	        >> $(BACK_BUILD)/6_hold_clear.txt; \
+	done
+	mv $@.$(PORT_RUN) $@
+
+# ------------------------------------------------------------------------------
 # Final database, DEF, netlists, SPEF and GDS
 # ------------------------------------------------------------------------------
 
-$(BACK_STAMPS)/finish.hash: $(BACK_BUILD)/6_vt.odb FORCE
-	@$(STAMP) $@ --files $(BACK_BUILD)/6_vt.odb $(BACK_SYNTH) $(PORT_FUNC_SDC) $(BACK_TCL_COMMON) \
+$(BACK_STAMPS)/finish.hash: $(BACK_BUILD)/6_hold.odb FORCE
+	@$(STAMP) $@ --files $(BACK_BUILD)/6_hold.odb $(BACK_SYNTH) $(PORT_FUNC_SDC) $(BACK_TCL_COMMON) \
 	    flow/pte_port/finish.tcl --values "corners=$(BACK_CORNERS)" "tools=$(TOOL_VERSIONS)"
 
 # The synthesis netlist is kept beside the final database, so that sign-off
@@ -369,7 +409,7 @@ $(BACK_STAMPS)/finish.hash: $(BACK_BUILD)/6_vt.odb FORCE
 $(BACK_BUILD)/6_final.odb: $(BACK_STAMPS)/finish.hash
 	@mkdir -p $(BACK_LOGS) $(BACK_REPORTS)
 	rm -f $@
-	$(BACK_ENV) PORT_CORNERS="$(BACK_CORNERS)" STAGE_IN=$(BACK_BUILD)/6_vt.odb \
+	$(BACK_ENV) PORT_CORNERS="$(BACK_CORNERS)" STAGE_IN=$(BACK_BUILD)/6_hold.odb \
 	    STAGE_OUT=$@.$(PORT_RUN) STAGE_FINAL=$(BACK_BUILD)/6_final \
 	    $(BACK_OPENROAD) -log $(BACK_LOGS)/7_final.log flow/pte_port/finish.tcl
 	cp $(BACK_SYNTH) $(BACK_BUILD)/6_final_synth.v

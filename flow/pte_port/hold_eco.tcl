@@ -1,0 +1,112 @@
+# ==============================================================================
+# hold_eco.tcl                  Hold repair on the routed partition
+# ==============================================================================
+
+source $::env(FLOW_DIR)/pte_port/corners.tcl
+source $::env(FLOW_DIR)/pte_port/reports.tcl
+set report_dir $::env(STAGE_REPORTS)
+file mkdir $report_dir
+
+read_db $::env(STAGE_IN)
+source $::env(FLOW_DIR)/pte_port/settings.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -setup -from [get_ports scan_en]
+
+foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(STAGE_SPEF_IN)
+}
+write_timing_summary 6_6_hold_start $report_dir
+
+# ------------------------------------------------------------------------------
+# Endpoints under the margin
+# ------------------------------------------------------------------------------
+
+# The margin covers the few ps by which hold inside the partition reads
+# worse in flat timing than in the partition alone.
+set margin_ps   $::env(HOLD_ECO_MARGIN_PS)
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set record [open $report_dir/6_6_hold_eco.txt w]
+puts $record [format "%-28s %10.1f" "hold margin ps"      $margin_ps]
+puts $record [format "%-28s %10.1f" "setup WNS ps before" $setup_worst]
+puts $record [format "%-28s %10.1f" "hold WNS ps before"  $hold_worst]
+
+set endpoints [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                   -slack_max $margin_ps]
+puts $record [format "%-28s %10d" "endpoints under margin" [llength $endpoints]]
+foreach path_end $endpoints {
+    puts $record [format "  %-60s %8.1f" [get_full_name [$path_end pin]] \
+        [sta::time_sta_ui [$path_end slack]]]
+}
+
+if {[llength $endpoints] == 0} {
+    puts $record "nothing under the margin: database unchanged"
+    close $record
+    write_db $::env(STAGE_OUT)
+    exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+remove_fillers
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin $margin_ps -max_buffer_percent 5
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+
+# Only new cells move in legalization.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement -max_displacement {200 40}
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets on a new, resized or moved cell lose their wires.
+set changed_nets [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name  [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    incr changed_cells
+    puts $record [format "  %-60s %s" $name [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set changed_nets [$net getName] $net
+    }
+}
+dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts $record [format "%-28s %10d" "cells added or changed" $changed_cells]
+puts $record [format "%-28s %10d" "nets to reroute" [dict size $changed_nets]]
+
+global_route -end_incremental -congestion_report_file $report_dir/6_6_hold_congestion.rpt
+global_connect
+close $record
+
+write_db $::env(STAGE_OUT)
