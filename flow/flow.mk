@@ -367,6 +367,11 @@ $(BACK_BUILD)/6_vt.odb: $(BACK_STAMPS)/vt_swap.hash
 # flat timing than alone.
 HOLD_ECO_MARGIN_PS := 8
 
+# Clock nets routed longer than this many times their pins' span plus
+# 5 um are routed again in the same step. The first route of run P32 kept
+# every clock net under 1.9, and the ECO's reroute left five over 3.
+CLOCK_DETOUR_RATIO := 2.5
+
 # The route step runs up to four times. After a DRT-1231 stop, the pins
 # named in its log lose their nets' wires for the next attempt.
 HOLD_ROUTE_ATTEMPTS := 1 2 3 4
@@ -374,13 +379,17 @@ HOLD_ROUTE_ATTEMPTS := 1 2 3 4
 $(BACK_STAMPS)/hold_eco.hash: $(BACK_BUILD)/6_vt.odb FORCE
 	@$(STAMP) $@ --files $(BACK_BUILD)/6_vt.odb $(BACK_BUILD)/6_eco.spef $(PORT_FUNC_SDC) \
 	    $(BACK_TCL_COMMON) flow/pte_port/hold_eco.tcl flow/pte_port/hold_route.tcl \
-	    --values "margin=$(HOLD_ECO_MARGIN_PS)" "threads=$(BACK_THREADS)" "tools=$(TOOL_VERSIONS)"
+	    flow/scripts/clock_detours.py \
+	    --values "margin=$(HOLD_ECO_MARGIN_PS)" "detour=$(CLOCK_DETOUR_RATIO)" "threads=$(BACK_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 $(BACK_BUILD)/6_hold.odb: $(BACK_STAMPS)/hold_eco.hash
 	@mkdir -p $(BACK_LOGS) $(BACK_REPORTS)
 	rm -f $@ $(BACK_BUILD)/6_hold_placed.odb $(BACK_BUILD)/6_hold_clear.txt
+	$(OPENROAD_PYTHON) flow/scripts/clock_detours.py $(BACK_BUILD)/6_vt.odb \
+	    $(BACK_REPORTS)/6_6_clock_detours.txt --ratio $(CLOCK_DETOUR_RATIO)
 	$(BACK_ENV) STAGE_IN=$(BACK_BUILD)/6_vt.odb STAGE_OUT=$(BACK_BUILD)/6_hold_placed.odb \
 	    STAGE_SPEF_IN=$(BACK_BUILD)/6_eco.spef HOLD_ECO_MARGIN_PS=$(HOLD_ECO_MARGIN_PS) \
+	    CLOCK_DETOUR_LIST=$(BACK_REPORTS)/6_6_clock_detours.txt \
 	    $(BACK_OPENROAD) -log $(BACK_LOGS)/6_hold_eco.log flow/pte_port/hold_eco.tcl
 	touch $(BACK_BUILD)/6_hold_clear.txt
 	for attempt in $(HOLD_ROUTE_ATTEMPTS); do \
@@ -393,6 +402,8 @@ $(BACK_BUILD)/6_hold.odb: $(BACK_STAMPS)/hold_eco.hash
 	    sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log \
 	        >> $(BACK_BUILD)/6_hold_clear.txt; \
 	done
+	$(OPENROAD_PYTHON) flow/scripts/clock_detours.py $@.$(PORT_RUN) \
+	    $(BACK_REPORTS)/6_6_clock_detours_after.txt --ratio $(CLOCK_DETOUR_RATIO)
 	mv $@.$(PORT_RUN) $@
 
 # ------------------------------------------------------------------------------

@@ -45,8 +45,32 @@ foreach path_end $endpoints {
         [sta::time_sta_ui [$path_end slack]]]
 }
 
-if {[llength $endpoints] == 0} {
-    puts $record "nothing under the margin: database unchanged"
+# ------------------------------------------------------------------------------
+# Clock nets with detours
+# ------------------------------------------------------------------------------
+
+# The timing ECO's full reroute left some leaf nets in the crowded
+# south-west corner six times as long as their pins' span (82.6 ps of
+# clock slew at TT in run P33), while the first route kept every clock
+# net under twice its span. clock_detours.py lists the nets over the
+# ratio, and they are routed again here.
+set detours {}
+set handle [open $::env(CLOCK_DETOUR_LIST)]
+gets $handle header
+while {[gets $handle line] >= 0} {
+    lassign [split $line " "] name length span
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "hold_eco: no clock net $name"
+    }
+    lappend detours $net
+    puts $record [format "  %-60s %6.1f um over %5.1f um" $name $length $span]
+}
+close $handle
+puts $record [format "%-28s %10s" "clock detours" [lrange $header 1 end]]
+
+if {[llength $endpoints] == 0 && [llength $detours] == 0} {
+    puts $record "nothing under the margin and no detour: database unchanged"
     close $record
     write_db $::env(STAGE_OUT)
     exit 0
@@ -96,6 +120,9 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net isSpecial]} continue
         dict set changed_nets [$net getName] $net
     }
+}
+foreach net $detours {
+    dict set changed_nets [$net getName] $net
 }
 dict for {name net} $changed_nets {
     if {[$net getWire] ne "NULL"} {
