@@ -94,6 +94,9 @@ P31  pte_port  d39dc95         detailed      -0.0 at   -0.0         +6.3     0  
                                stopped       route
 P32  pte_port  d39dc95         final         +8.6      0            -16.3    0         0      10,702      P-N
                                (flow 34b83b2)
+P33  pte_port  d39dc95         sign-off,     +8.8      0            +7.6     0         0      10,703      P-O
+                               fails clocks
+P34  pte_port  d39dc95         final         +8.8      0            +7.5     0         0      10,703      P-O
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -139,4 +142,5 @@ T-R     ``pte_top_route_input_slew.rst``
 T-S     ``pte_top_eco_second_slew.rst``
 P-M     ``pte_port_route_fault_mends.rst``
 P-N     ``pte_port_route_scan_order.rst``
+P-O     ``pte_port_hold_eco.rst``
 ======  =========================================
