@@ -368,8 +368,10 @@ $(BACK_BUILD)/6_vt.odb: $(BACK_STAMPS)/vt_swap.hash
 HOLD_ECO_MARGIN_PS := 8
 
 # Clock nets routed longer than this many times their pins' span plus
-# 5 um are routed again in the same step. The first route of run P32 kept
-# every clock net under 1.9, and the ECO's reroute left five over 3.
+# 5 um are routed again in the same step, along the guides of the route
+# stage. The first route of run P32 kept every clock net under 1.9, and
+# the ECO's reroute left five over 3. Their own incremental global route
+# detoured them again (run P34), since the corner's tracks are taken.
 CLOCK_DETOUR_RATIO := 2.5
 
 # The route step runs up to four times. After a DRT-1231 stop, the pins
@@ -379,7 +381,7 @@ HOLD_ROUTE_ATTEMPTS := 1 2 3 4
 $(BACK_STAMPS)/hold_eco.hash: $(BACK_BUILD)/6_vt.odb FORCE
 	@$(STAMP) $@ --files $(BACK_BUILD)/6_vt.odb $(BACK_BUILD)/6_eco.spef $(PORT_FUNC_SDC) \
 	    $(BACK_TCL_COMMON) flow/pte_port/hold_eco.tcl flow/pte_port/hold_route.tcl \
-	    flow/scripts/clock_detours.py \
+	    flow/scripts/clock_detours.py flow/scripts/clock_guides.py $(BACK_BUILD)/6_route.odb \
 	    --values "margin=$(HOLD_ECO_MARGIN_PS)" "detour=$(CLOCK_DETOUR_RATIO)" "threads=$(BACK_THREADS)" "tools=$(TOOL_VERSIONS)"
 
 $(BACK_BUILD)/6_hold.odb: $(BACK_STAMPS)/hold_eco.hash
@@ -391,6 +393,9 @@ $(BACK_BUILD)/6_hold.odb: $(BACK_STAMPS)/hold_eco.hash
 	    STAGE_SPEF_IN=$(BACK_BUILD)/6_eco.spef HOLD_ECO_MARGIN_PS=$(HOLD_ECO_MARGIN_PS) \
 	    CLOCK_DETOUR_LIST=$(BACK_REPORTS)/6_6_clock_detours.txt \
 	    $(BACK_OPENROAD) -log $(BACK_LOGS)/6_hold_eco.log flow/pte_port/hold_eco.tcl
+	$(OPENROAD_PYTHON) flow/scripts/clock_guides.py $(BACK_BUILD)/6_route.odb \
+	    $(BACK_BUILD)/6_hold_placed.odb $(BACK_REPORTS)/6_6_clock_detours.txt \
+	    > $(BACK_LOGS)/6_hold_guides.log
 	touch $(BACK_BUILD)/6_hold_clear.txt
 	for attempt in $(HOLD_ROUTE_ATTEMPTS); do \
 	    log=$(BACK_LOGS)/6_hold_route_$$attempt.log; \
