@@ -97,6 +97,9 @@ P32  pte_port  d39dc95         final         +8.6      0            -16.3    0  
 P33  pte_port  d39dc95         sign-off,     +8.8      0            +7.6     0         0      10,703      P-O
                                fails clocks
 P34  pte_port  d39dc95         final         +8.8      0            +7.5     0         0      10,703      P-O
+P35  pte_port  d39dc95         final         +8.8      0            +7.6     0         0      10,703      P-O
+T21  pte_top   d39dc95, P32    final         0.0       0            +8.4     0         0      not read    T-T
+                views
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -143,4 +146,5 @@ T-S     ``pte_top_eco_second_slew.rst``
 P-M     ``pte_port_route_fault_mends.rst``
 P-N     ``pte_port_route_scan_order.rst``
 P-O     ``pte_port_hold_eco.rst``
+T-T     ``pte_top_route_p32_views.rst``
 ======  =========================================

@@ -2,13 +2,13 @@
 .. pte_port_hold_eco.rst         Partition hold ECO on the routed database
 .. ============================================================================
 
-=====================================================
-Partition hold ECO on the routed database (P33, P34)
-=====================================================
+==========================================================
+Partition hold ECO on the routed database (P33, P34, P35)
+==========================================================
 
 :Stages: pte_port-hold-eco to pte_port-views, from P32's threshold swap
 :RTL commit: d39dc95 (the RTL of runs P31 and P32)
-:Flow commits: 397a46a (P33), 2d34e54 (P34)
+:Flow commits: 397a46a (P33), 2d34e54 (P34), a221562 (P35)
 :Threads: 8
 
 1. Cause
@@ -114,20 +114,42 @@ reaching 36 um above its pins, against 35 guides within 2 um in P32's
 first route. Final timing is that of P33 (setup +8.8 ps at SS, hold
 +7.5 ps at FF).
 
-A third attempt lowered the reserve of the stage's incremental global
+A further trial lowered the reserve of the stage's incremental global
 route from 0.25 to 0.05 of every layer. The guides of the three nets
 that were read were unchanged (162, 127 and 114 guides), so the run was
 stopped after the global route and not kept. A stronger leaf driver reads
 at most 5 ps lower on these nets in sta (BUFx24 for BUFx8), since the
 wire's resistance sets the slew.
 
-6. Open
+6. Guides of the first route, P35
+================================
+
+The first route had placed these nets well, so the stage now gives them
+the guides of the route stage's database (``clock_guides.py``, commit
+a221562), after checking that none of their pins has moved, and the
+incremental detailed route follows those guides. The five nets took 35,
+43, 39, 58 and 37 guides. The route of 39 nets reached no marker after
+502, 287 and 8 markers in its first passes. No clock net is over 2.5
+times its span after the route, and the leaf pin that read 82.6 ps in
+P33's sign-off reads 15.4 ps at TT in sta. Final timing is unchanged
+(setup +8.8 ps at SS, hold +7.6 ps at FF).
+
+======================================  ==============  ==============
+Figure                                  P33             P35
+======================================  ==============  ==============
+Clock nets over 2.5 times their span    5               0
+Worst such net                          110.0 um        within ratio
+``g_queue[1].entry_data[16]`` CLK, TT   82.6 ps         15.4 ps
+Setup, SS                               +8.8 ps         +8.8 ps
+Hold, FF                                +7.6 ps         +7.6 ps
+======================================  ==============  ==============
+
+7. Open
 =======
 
-The clock slew miss stays open and is listed as pending. The next step is
-to keep the clock nets' wires through the timing ECO's reroute, since
-the first route placed them well, or to route the five nets first in a
-region whose other nets are cleared. The figures rest on the flow's own
+The timing ECO's reroute still detours these nets, and the hold ECO
+stage mends them afterwards. Keeping the clock nets' wires through the
+timing ECO would mend the cause. The figures rest on the flow's own
 extraction and the typical-only SRAM views, and are estimates. The flow
 times hold with ``scan_en`` free in the functional SDC, not in sign-off's
-shift mode, which the sign-off run judged.
+shift mode, which the sign-off run judges.
