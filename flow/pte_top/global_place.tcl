@@ -17,8 +17,13 @@ set_repair_dont_use
 # Port buffers
 # ------------------------------------------------------------------------------
 
-# Every switching port gets its own buffer.
+# Every switching port gets its own buffer. buffer_ports skips inputs under
+# case analysis, which left the timed scan enable driving flops straight
+# from its port (run T21), so the functional hold on scan_en and test_mode
+# is lifted around it.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Each buffer joins the fence of its die edge, and those of the north pins
 # the spine's.
