@@ -407,8 +407,10 @@ not the sender's current epoch is stale.
 A RUNNING sender whose epoch such a write changes gets no further grant for
 its current message. Grants picked before the write still leave with the
 old epoch and count as outstanding. The outstanding beats, the link count
-and the pool keep what the message took, since data of the old epoch is
-stale and lands nothing. If none of the message's granted beats is
+and the pool keep what the message took, since data of the old epoch whose
+header is checked after the write is stale and lands nothing. A data frame
+whose header was checked before the write still lands, and a fault in it is
+an error of the sender. If none of the message's granted beats is
 outstanding, the message ends, frees its queue slot, and the next
 descriptor starts at offset 0 under the new epoch. Otherwise the message
 stays until a drop or halt ends it and returns its beats as in section

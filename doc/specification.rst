@@ -877,7 +877,10 @@ of its grant-state words stale (interface specification, sections 5.2 and
   computed before the write leave with the old epoch, and their beats count
   in its outstanding beats.
 * Its outstanding beats and the port's link count stay as they are, and the
-  pool does not get them back. Data of the old epoch is stale.
+  pool does not get them back. Data of the old epoch whose header is
+  checked after the write is stale. A data frame whose header was checked
+  before the write still lands, and a fault in it is an error of the
+  sender.
 * Once none of its granted beats is out, the message ends, its queue slot is
   freed and the next descriptor is loaded under the new epoch (section 12.5).
   While beats are out, the message stays until a drop or halt returns them.
