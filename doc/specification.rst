@@ -253,7 +253,10 @@ an error judged in the cycle before, the command's drops and then its adds,
 the command's sender resets, and last the announcements. Data checks, frame
 faults and NoC drops are judged in the cycle in which they are seen, after
 that cycle's halt, drops and adds and before its resets, and the halt they
-call for is applied in the next cycle. A data frame that would fail them in
+call for is applied in the next cycle. A faulty data header is also judged
+after a halt that its cycle calls for its own sender, by the fault of the
+open frame that its sop ends or by a NoC drop, since a well-formed header's
+check in the next cycle sees that halt. A data frame that would fail them in
 the cycle of a drop and add therefore carries an old epoch, is stale and
 halts nothing, and a halt is never applied to a context newer than the
 frame that caused it. An error and a sender reset that take effect in one

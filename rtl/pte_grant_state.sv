@@ -858,19 +858,10 @@ module pte_grant_state (
   end
 
   // A fault at a sop belongs to the frame that starts there, and any other
-  // to the open frame. A fault at a data header whose epoch is not the one
-  // that this cycle's halt and command leave, or whose sender they leave
-  // DISABLED, is stale and no error. A ninth descriptor is an announcement,
-  // so it never steps the epoch in a start fault's cycle.
+  // to the open frame. A ninth descriptor is an announcement, so it never
+  // steps the epoch in a start fault's cycle.
   assign open_fault  = frame_open && (cut_valid || fault_valid);
   assign start_fault = fault_valid && (cut_valid || !frame_open);
-
-  logic [7:0] start_distance;
-
-  assign start_distance = fault_epoch - epoch_flat[8*fault_sender +: 8];
-  assign start_stale    = fault_data
-                        && ((judged_state_flat[2*fault_sender +: 2] == DISABLED)
-                        || (start_distance != {6'd0, judged_steps_flat[2*fault_sender +: 2]}));
 
   logic        header_halt;
   logic        start_halt;
@@ -885,7 +876,26 @@ module pte_grant_state (
 
   assign header_halt = header_held_valid ? (!check_stale && (check_fail || open_fault))
                                          : (open_fault && frame_accepted && (check_steps == 2'd0));
-  assign start_halt  = start_fault && !start_stale;
+
+  // A fault at a data header is judged against the epoch that this cycle's
+  // halt and command leave, and also after a halt of its own sender that
+  // this cycle raises for the open frame or a NoC drop. That halt takes
+  // effect only at the next edge, where a well-formed header's check would
+  // already see it. A header whose sender the cycle leaves DISABLED, or
+  // whose epoch is another, is stale and no error.
+  logic       start_same_halt;
+  logic [7:0] start_distance;
+  logic [2:0] start_steps;
+
+  assign start_same_halt = judged_open[fault_sender]
+                         && ((header_halt && (header_held_sender == fault_sender))
+                         ||  (noc_halt && (noc_halt_sender == fault_sender)));
+  assign start_distance  = fault_epoch - epoch_flat[8*fault_sender +: 8];
+  assign start_steps     = {1'b0, judged_steps_flat[2*fault_sender +: 2]} + 3'(start_same_halt);
+  assign start_stale     = fault_data
+                         && ((judged_state_flat[2*fault_sender +: 2] == DISABLED)
+                         || (start_distance != {5'd0, start_steps}));
+  assign start_halt      = start_fault && !start_stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
