@@ -2530,6 +2530,74 @@ module pte_top_tb;
     check_counters(p);
   endtask
 
+  // Eight payload beats without eop for the first of two chunks of eight,
+  // then a data header of the same sender and epoch: eop on the header,
+  // BEATS 0 or BEATS 200 with two payload beats. The sop is the open
+  // frame's fault, seen at that beat, so the eight beats land, the sender
+  // is halted one epoch on and ERROR_COUNT rises by one. The header is
+  // compared with the epoch that the halt left, so it is stale and no
+  // error, and its payload beats received count in STALE_COUNT (sections
+  // 4.5, 8.2 and 13).
+  task automatic contexts_header_ends_payload(int p, int s);
+    PortModel    m    = models[p];
+    logic [63:0] mask = 64'd1 << s;
+    logic [31:0] status;
+    logic [7:0]  epoch;
+    longint      header_cycle;
+    int          errors;
+    int          stale;
+    int          landed;
+    int          received [3] = '{0, 2, 2};
+    string       names    [3] = '{"eop on its header", "BEATS 0", "BEATS 200"};
+    string       what;
+    beat_t       header;
+    Frame        frame;
+    settings[p].respond = 1'b0;
+    port_write(p, TOKEN_SIZE, 32'd8);
+    for (int variant = 0; variant < 3; variant++) begin
+      command(p, mask, mask, '0);
+      void'(announce_at(p, s, random_base(), 16, -1));
+      wait_grants(p, s, 16, 200);
+      epoch  = m.sender[s].epoch;
+      errors = m.error_low;
+      stale  = m.stale_low;
+
+      // The first chunk's eight beats, none with eop, then the second header
+      frame = data_frame(s, epoch, 0, 8, 0);
+      frame.beats[8].eop   = 1'b0;
+      frame.beats[8].empty = 6'd0;
+      header = data_header(s, epoch, 8, (variant == 1) ? 0 : (variant == 2) ? 200 : 8);
+      header.eop = (variant == 0);
+      frame.beats.push_back(header);
+      for (int i = 0; i < received[variant]; i++)
+        frame.beats.push_back(payload_beat(i == received[variant] - 1, 0));
+      header_cycle      = cycle + 30;
+      frame.start_cycle = header_cycle;
+      inject(p, frame);
+      wait_until_cycle(header_cycle);
+      landed = m.landed_count;
+      wait_until_cycle(header_cycle + 12 + 30);
+
+      what = $sformatf("after eight payload beats without eop for a chunk of eight of epoch %0d, ended by a data header of the same epoch with %s",
+                       epoch, names[variant]);
+      check(m.error_low == errors + 1 && m.stale_low == stale + received[variant],
+            "bench: the scoreboard did not take one error and a stale header");
+      check(m.landed_count - landed == 8,
+            $sformatf("port %0d sender %0d: %0d beats landed, 8 expected, %s", p, s,
+                      m.landed_count - landed, what));
+      expect_status(p, s, status_word(HALTED, epoch + 8'd1, 0, 0), what, status);
+      if (status != status_word(m.sender[s].state, m.sender[s].epoch, 0, 0))
+        resync_sender(p, s, status);
+      expect_count(p, ERROR_COUNT, errors + 1, "ERROR_COUNT", what);
+      expect_count(p, STALE_COUNT, stale + received[variant], "STALE_COUNT", what);
+      expect_range(p, LINK_COUNT, m.link_count, m.link_count, "LINK_COUNT");
+    end
+    command(p, mask, '0, '0);
+    port_write(p, TOKEN_SIZE, 32'd64);
+    settings[p].respond = 1'b1;
+    check_counters(p);
+  endtask
+
   // A faulty data header of a HALTED sender's current epoch that meets its
   // reset command is judged before the reset, so it only counts: ERROR_COUNT
   // rises by one, none of its beats is stale, and the reset leaves the
@@ -2744,6 +2812,7 @@ module pte_top_tb;
     contexts_fault_after_halt(2, 12);
     contexts_malformed_meets_command(2, 14, 15);
     contexts_sop_ends_payload(3, 12, 13);
+    contexts_header_ends_payload(3, 14);
     contexts_announce_meets_pick(3, 40, 41);
     contexts_fault_meets_reset(0, 30, 31);
     contexts_stale_malformed(1, 30);
