@@ -864,7 +864,6 @@ module pte_grant_state (
   assign start_fault = fault_valid && (cut_valid || !frame_open);
 
   logic        header_halt;
-  logic        start_halt;
   logic [63:0] judged_open;
 
   // The halt is applied in the next cycle, after this cycle's reset, so an
@@ -883,30 +882,58 @@ module pte_grant_state (
   // effect only at the next edge, where a well-formed header's check would
   // already see it. A header whose sender the cycle leaves DISABLED, or
   // whose epoch is another, is stale and no error.
-  logic       start_same_halt;
   logic [7:0] start_distance;
-  logic [2:0] start_steps;
+  logic [1:0] start_steps;
+  logic       start_stale_alone;
+  logic       start_stale_after;
+  logic       noc_same_halt;
+  logic       header_same_sender;
+  logic       start_same_halt;
 
-  assign start_same_halt = judged_open[fault_sender]
-                         && ((header_halt && (header_held_sender == fault_sender))
-                         ||  (noc_halt && (noc_halt_sender == fault_sender)));
-  assign start_distance  = fault_epoch - epoch_flat[8*fault_sender +: 8];
-  assign start_steps     = {1'b0, judged_steps_flat[2*fault_sender +: 2]} + 3'(start_same_halt);
-  assign start_stale     = fault_data
-                         && ((judged_state_flat[2*fault_sender +: 2] == DISABLED)
-                         || (start_distance != {5'd0, start_steps}));
-  assign start_halt      = start_fault && !start_stale;
+  assign start_distance    = fault_epoch - epoch_flat[8*fault_sender +: 8];
+  assign start_steps       = judged_steps_flat[2*fault_sender +: 2];
+  assign start_stale_alone = fault_data
+                           && ((judged_state_flat[2*fault_sender +: 2] == DISABLED)
+                           || (start_distance != {6'd0, start_steps}));
+  assign start_stale_after = fault_data && (start_distance != ({6'd0, start_steps} + 8'd1));
+
+  // The same-cycle halt arrives late, so both verdicts are formed first and
+  // it only selects between them. A NoC halt of the fault's own sender is
+  // found from that sender's steps, which equal those of noc_halt.
+  assign noc_same_halt      = noc_fault_held && !(landing_found && noc_cut_stale)
+                            && (noc_halt_sender == fault_sender) && (start_steps == 2'd0);
+  assign header_same_sender = header_held_sender == fault_sender;
+  assign start_same_halt    = judged_open[fault_sender]
+                            && ((header_halt && header_same_sender) || noc_same_halt);
+  assign start_stale        = start_same_halt ? start_stale_after : start_stale_alone;
+
+  // Error count by the header's halt
+  logic [1:0] count_after_header;
+  logic [1:0] count_alone;
+
+  assign count_after_header = 2'd1 + 2'(start_fault
+                            && !((judged_open[fault_sender] && (header_same_sender || noc_same_halt))
+                                 ? start_stale_after : start_stale_alone));
+  assign count_alone        = 2'(start_fault
+                            && !((judged_open[fault_sender] && noc_same_halt)
+                                 ? start_stale_after : start_stale_alone));
+
+  // The start fault's own halt bit uses the verdict without the same-cycle
+  // halt. Where the two differ, that halt already sets the same sender's bit.
+  logic start_halt_alone;
+
+  assign start_halt_alone = start_fault && !start_stale_alone;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_halt  <= 64'd0;
       error_count <= 2'd0;
     end else begin
-      error_halt  <= (({SENDERS{header_halt}} & (64'd1 << header_held_sender))
-                   |  ({SENDERS{start_halt}}  & (64'd1 << fault_sender))
-                   |  ({SENDERS{noc_halt}}    & (64'd1 << noc_halt_sender)))
+      error_halt  <= (({SENDERS{header_halt}}      & (64'd1 << header_held_sender))
+                   |  ({SENDERS{start_halt_alone}} & (64'd1 << fault_sender))
+                   |  ({SENDERS{noc_halt}}         & (64'd1 << noc_halt_sender)))
                    & judged_open;
-      error_count <= 2'(header_halt) + 2'(start_halt);
+      error_count <= header_halt ? count_after_header : count_alone;
     end
   end
 
