@@ -2782,6 +2782,53 @@ module pte_top_tb;
     check_counters(p);
   endtask
 
+  // The only RUNNING sender of its port, with chunks of 8 and its data held
+  // back, is picked until its outstanding count passes 191. Picks still in
+  // flight then add chunks, but with chunks of 12 or less the count never
+  // passes 255, so 192 to 255 beats stay granted (section 7.1). Where in
+  // that range the picks stop is not specified, so only the range is checked.
+  task automatic contexts_small_chunk_room(int p, int s);
+    PortModel    m            = models[p];
+    int          token_before = m.token_size;
+    int          limit_before = m.link_limit;
+    int          grants_before;
+    int          grants;
+    int          granted;
+    logic [31:0] status;
+
+    // Lone sender, chunks of 8, nothing lands
+    wait_quiet(2000);
+    command(p, 64'd1 << s, 64'd1 << s, '0);
+    port_write(p, TOKEN_SIZE, 32'd8);
+    port_write(p, LINK_LIMIT, 32'd1024);
+    settings[p].hold[s] = 1'b1;
+    grants_before       = m.grant_count;
+    void'(announce_at(p, s, random_base(), 512, -1));
+    wait_grants(p, s, 192, 200);
+    wait_cycles(16);
+
+    // Grant frames at TX against SENDER_STATUS
+    port_write(p, SENDER_SELECT, 32'(s));
+    port_read(p, SENDER_STATUS, status);
+    grants  = m.grant_count - grants_before;
+    granted = 8 * grants;
+    check(granted >= 192 && granted <= 255,
+          $sformatf("port %0d sender %0d: %0d grant frames of 8 beats with none landed, %0d beats outstanding, where picks stop between 192 and 255 (section 7.1)",
+                    p, s, grants, granted));
+    check(status[1:0] == 2'(RUNNING) && int'(status[23:16]) == granted,
+          $sformatf("port %0d sender %0d SENDER_STATUS %08h after %0d grant frames of 8 beats, expected RUNNING with %0d outstanding",
+                    p, s, status, grants, granted));
+    expect_range(p, LINK_COUNT, m.link_count, m.link_count, "LINK_COUNT");
+
+    // Drop returns the beats, held data arrives stale
+    command(p, 64'd1 << s, '0, '0);
+    settings[p].hold[s] = 1'b0;
+    port_write(p, TOKEN_SIZE, 32'(token_before));
+    port_write(p, LINK_LIMIT, 32'(limit_before));
+    wait_quiet(2000);
+    check_counters(p);
+  endtask
+
   task automatic test_contexts();
     watchdog_cycles   = 240000;
     u_memory.capacity = 12288;
@@ -2816,6 +2863,7 @@ module pte_top_tb;
     contexts_announce_meets_pick(3, 40, 41);
     contexts_fault_meets_reset(0, 30, 31);
     contexts_stale_malformed(1, 30);
+    contexts_small_chunk_room(2, 6);
     check_pool();
   endtask
 
