@@ -935,36 +935,43 @@ margin of 1.5 times. ``SENDERS`` stays 64, because the kit has the 256x64 and
 12.5 Mutant survivors
 ---------------------
 
-Sign-off's mutant check leaves six survivors, four in the partition's run
-P20 on the RTL of commit 8065775 and two at the top on the current RTL.
-The testbench cannot catch any of them with a check taken from the
-interface specification. Three change nothing at the ports, and three
-change only the cycle of a later grant frame, in cases where the interface
-specification fixes no cycle. The survivors are listed below.
+Sign-off's mutant check leaves seven survivors on the current RTL, five
+in the partition's draws and two at the top. The testbench cannot catch
+any of them with a check taken from the interface specification. Four
+change nothing at the ports, and three change only the cycle of a later
+grant frame, in cases where the interface specification fixes no cycle.
+The survivors are listed below, with the partition's numbers of its draw
+on commit 10006d7.
 
-=========  ==================================================  =====================================
-Survivor   Change                                              Effect at the ports
-=========  ==================================================  =====================================
-P20 #7     ``epoch_base_load`` not reset                       none
-P20 #19    ``compute_left`` of a word 0 that is not current    none
-           is 1 instead of 0
-P20 #30    sender 7 ends its message in the cycle of a         the next message's grant frames one
-           refresh that carries no grant                       cycle earlier, same contents
-P20 #102   word 1 valid bit not taken from the write           none
-           register
-Top #20    head of sender 25 of port 0 moved by a clear        the cycle in which a later descriptor
-           without an announcement                             read meets an announcement
-Top #24    the same for sender 23 of port 2                    as #20
-=========  ==================================================  =====================================
+=============  ==================================================  =====================================
+Survivor       Change                                              Effect at the ports
+=============  ==================================================  =====================================
+Partition #7   ``epoch_base_load`` not reset                       none
+Partition #17  ``compute_left`` of a word 0 that is not current    none
+               is 1 instead of 0
+Partition #28  sender 7 ends its message in the cycle of a         the next message's grant frames one
+               refresh that carries no grant                       cycle earlier, same contents
+Partition #30  ``pool_debit`` not reset                            none
+Partition      word 1 valid bit not taken from the write           none
+#103           register (control draw)
+Top #20        head of sender 25 of port 0 moved by a clear        the cycle in which a later descriptor
+               without an announcement                             read meets an announcement
+Top #24        the same for sender 23 of port 2                    as #20
+=============  ==================================================  =====================================
 
-Each mutation was applied by hand to a copy of the RTL outside the
-repository. The copy ran the twelve testbench runs and a directed case
-that reaches the changed logic, and its MAC TX frames and NoC writes were
-compared cycle by cycle with those of the unchanged RTL. Every run passed,
-and the traces differed only as the table states. This is evidence by
-reasoning and trace comparison, not a proof.
+Partition survivors #7, #17, #28 and #103 make the same changes as the
+survivors #7, #19, #30 and #102 of run P20 on the RTL of commit 8065775.
+Each of those and each top survivor was applied by hand to a copy of the
+RTL outside the repository. The copy ran the twelve testbench runs and a
+directed case that reaches the changed logic, and its MAC TX frames and
+NoC writes were compared cycle by cycle with those of the unchanged RTL.
+Every run passed, and the traces differed only as the table states. This
+is evidence by reasoning and trace comparison, not a proof. The traces of
+the partition survivors were taken on the RTL of commit 8065775 and have
+not been repeated on the current RTL. Partition survivor #30 rests on
+reasoning alone.
 
-P20 #7. Without its reset, the load pulse of ``EPOCH_BASE`` follows the
+Partition #7. Without its reset, the load pulse of ``EPOCH_BASE`` follows the
 write decode in every cycle. Inside a core reset the decode is 1 only in
 the reset's first cycle, when a write to ``EPOCH_BASE`` still sits in the
 request register. Every register that reads the pulse is reset on the next
@@ -975,7 +982,7 @@ of a single edge would load the epochs with ``EPOCH_BASE``, which the same
 edge has set to 0. The directed case, a core reset swept across an
 ``EPOCH_BASE`` write of port 0, reached the pulse.
 
-P20 #19. ``compute_left`` feeds only the chunk count of the refresh, which
+Partition #17. ``compute_left`` feeds only the chunk count of the refresh, which
 becomes 1 instead of 0. The sender context takes off the picks made since
 the grant was read, at least the grant's own, and stops at 0, so the
 chunks left to pick are 0 either way. The count would differ only with a
@@ -984,7 +991,7 @@ section 10.3), and its copies in the pick path take the register's value
 within two cycles, well inside a reset of 16 cycles. The directed case was a pick after ``EPOCH_BASE`` was
 written in mid-message on port 0.
 
-P20 #30. A refresh without a grant comes from a pick that finds word 0 not
+Partition #28. A refresh without a grant comes from a pick that finds word 0 not
 current or no beats left, and it always leaves no chunk to pick. The
 unchanged RTL then ends the message on the next cycle, since no pick of
 the sender can be in flight and its outstanding count is already 0. The
@@ -997,7 +1004,14 @@ no beats left comes within three cycles of the message's last grant,
 whose data cannot have landed by then. The interface specification fixes
 no cycle for the end of such a message or for the next message's grants.
 
-P20 #102. The bypass matters only for a data header classified while its
+Partition #30. Without its reset, ``pool_debit`` takes the pick of the
+cycle before a core reset on the reset's first edge, and 0 from the next
+edge on, since the scheduler's eligibility is reset on the first. The
+occupancy pool takes the same core reset from the same register as the
+partitions, so that debit meets a pool in reset and is lost, as the
+pool's count is reset on the next edge either way.
+
+Partition #103. The bypass matters only for a data header classified while its
 sender's valid bit of word 1 is clear and a write of the same sender is in
 the write register. That is the first write after a core reset or an epoch
 step, and it is always a descriptor load, because an accepted header needs
