@@ -966,10 +966,10 @@ RTL outside the repository. The copy ran the twelve testbench runs and a
 directed case that reaches the changed logic, and its MAC TX frames and
 NoC writes were compared cycle by cycle with those of the unchanged RTL.
 Every run passed, and the traces differed only as the table states. This
-is evidence by reasoning and trace comparison, not a proof. The traces of
-the partition survivors were taken on the RTL of commit 8065775 and have
-not been repeated on the current RTL. Partition survivor #30 rests on
-reasoning alone.
+is evidence by reasoning and trace comparison, not a proof. The traces
+were taken on earlier RTL, those of the partition on the RTL of commit
+8065775, and have not been repeated on the current RTL. Partition
+survivor #30 rests on reasoning alone.
 
 Partition #7. Without its reset, the load pulse of ``EPOCH_BASE`` follows the
 write decode in every cycle. Inside a core reset the decode is 1 only in
