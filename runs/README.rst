@@ -100,6 +100,10 @@ P34  pte_port  d39dc95         final         +8.8      0            +7.5     0  
 P35  pte_port  d39dc95         final         +8.8      0            +7.6     0         0      10,703      P-O
 T21  pte_top   d39dc95, P32    final         0.0       0            +8.4     0         0      not read    T-T
                 views
+P36  pte_port  87c662d         place,        -162.7    -10,300.5    not      n/a       n/a    10,132      P-P
+                               stopped                             kept
+P37  pte_port  0f5efc7         detailed      -39.7     -986.5       +2.7     0         0      10,716      P-P
+                               route
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -147,4 +151,5 @@ P-M     ``pte_port_route_fault_mends.rst``
 P-N     ``pte_port_route_scan_order.rst``
 P-O     ``pte_port_hold_eco.rst``
 T-T     ``pte_top_route_p32_views.rst``
+P-P     ``pte_port_route_same_halt.rst``
 ======  =========================================
