@@ -297,31 +297,56 @@ $(BACK_BUILD)/6_route.odb: $(BACK_STAMPS)/route.hash
 # ------------------------------------------------------------------------------
 
 # The ECO repairs the routed partition on its extracted parasitics, with
-# the write outputs budgeted at 50 fF, and then routes the repaired
-# placement again from a fresh global route. PORT_ECO=none passes the
-# routed database on unchanged.
+# the write outputs budgeted at 50 fF, and routes only the nets of new,
+# resized and moved cells again. PORT_ECO=reroute routes the whole repaired
+# placement again from a fresh global route instead, as runs P18 to P37
+# did, and PORT_ECO=none passes the routed database on unchanged.
 PORT_ECO           ?= repair
+
+# An ECO's detailed route runs up to four times. After a DRT-1231 stop,
+# the pins named in its log lose their nets' wires for the next attempt.
+ECO_ROUTE_ATTEMPTS := 1 2 3 4
+
+# route_changed(stage, input, output, parasitics, clear list, log prefix)
+define route_changed
+	touch $(5)
+	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
+	    log=$(6)_$$attempt.log; \
+	    $(BACK_ENV) STAGE_NAME=$(1) STAGE_IN=$(2) STAGE_OUT=$(3) \
+	        STAGE_SPEF_OUT=$(4) STAGE_CLEAR=$(5) \
+	        $(BACK_OPENROAD) -log $$log flow/pte_port/route_changed.tcl && break; \
+	    grep -q 'DRT-1231' $$log || exit 1; \
+	    test $$attempt != 4 || exit 1; \
+	    sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log \
+	        >> $(5); \
+	done
+endef
 
 $(BACK_STAMPS)/eco.hash: $(BACK_BUILD)/6_route.odb FORCE
 	@$(STAMP) $@ --files $(BACK_BUILD)/6_route.odb $(BACK_BUILD)/6_route.spef \
 	    $(PORT_FUNC_SDC) $(BACK_TCL_COMMON) flow/pte_port/eco.tcl flow/pte_port/eco_route.tcl \
+	    flow/pte_port/route_changed.tcl \
 	    --values "eco=$(PORT_ECO)" "floor=$(ROUTE_SETUP_FLOOR_PS)" "threads=$(BACK_THREADS)" \
 	    "tools=$(TOOL_VERSIONS)"
 
 $(BACK_BUILD)/6_eco.odb: $(BACK_STAMPS)/eco.hash
 	@mkdir -p $(BACK_LOGS) $(BACK_REPORTS)
-	rm -f $@ $(BACK_BUILD)/6_eco_placed.odb
-ifeq ($(PORT_ECO),repair)
+	rm -f $@ $(BACK_BUILD)/6_eco_placed.odb $(BACK_BUILD)/6_eco_clear.txt
+ifeq ($(PORT_ECO),none)
+	cp $(BACK_BUILD)/6_route.odb $@
+	cp $(BACK_BUILD)/6_route.spef $(BACK_BUILD)/6_eco.spef
+else
 	$(BACK_ENV) STAGE_IN=$(BACK_BUILD)/6_route.odb STAGE_OUT=$(BACK_BUILD)/6_eco_placed.odb \
 	    STAGE_SPEF_IN=$(BACK_BUILD)/6_route.spef \
 	    $(BACK_OPENROAD) -log $(BACK_LOGS)/6_eco.log flow/pte_port/eco.tcl
+ifeq ($(PORT_ECO),reroute)
 	$(BACK_ENV) STAGE_IN=$(BACK_BUILD)/6_eco_placed.odb STAGE_OUT=$@.$(PORT_RUN) \
 	    STAGE_SPEF_OUT=$(BACK_BUILD)/6_eco.spef ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) \
 	    $(BACK_OPENROAD) -log $(BACK_LOGS)/6_eco_route.log flow/pte_port/eco_route.tcl
-	mv $@.$(PORT_RUN) $@
 else
-	cp $(BACK_BUILD)/6_route.odb $@
-	cp $(BACK_BUILD)/6_route.spef $(BACK_BUILD)/6_eco.spef
+	$(call route_changed,6_4_eco,$(BACK_BUILD)/6_eco_placed.odb,$@.$(PORT_RUN),$(BACK_BUILD)/6_eco.spef,$(BACK_BUILD)/6_eco_clear.txt,$(BACK_LOGS)/6_eco_route)
+endif
+	mv $@.$(PORT_RUN) $@
 endif
 
 # ------------------------------------------------------------------------------
@@ -360,9 +385,10 @@ $(BACK_BUILD)/6_vt.odb: $(BACK_STAMPS)/vt_swap.hash
 # Hold ECO on the routed database
 # ------------------------------------------------------------------------------
 
-# The full reroute after the timing ECO moves short scan paths by up to
-# 20 ps at FF (run P32), so endpoints under the margin get hold cells on
-# the extracted routed database and only their nets are routed again.
+# The timing ECO's route and the threshold swap move short scan paths at
+# FF (by up to 20 ps after the full reroute of run P32), so endpoints
+# under the margin get hold cells on the extracted routed database and
+# only their nets are routed again.
 # The margin covers hold inside the partition reading up to 6 ps worse in
 # flat timing than alone.
 HOLD_ECO_MARGIN_PS := 8
@@ -374,13 +400,9 @@ HOLD_ECO_MARGIN_PS := 8
 # detoured them again (run P34), since the corner's tracks are taken.
 CLOCK_DETOUR_RATIO := 2.5
 
-# The route step runs up to four times. After a DRT-1231 stop, the pins
-# named in its log lose their nets' wires for the next attempt.
-HOLD_ROUTE_ATTEMPTS := 1 2 3 4
-
 $(BACK_STAMPS)/hold_eco.hash: $(BACK_BUILD)/6_vt.odb FORCE
 	@$(STAMP) $@ --files $(BACK_BUILD)/6_vt.odb $(BACK_BUILD)/6_eco.spef $(PORT_FUNC_SDC) \
-	    $(BACK_TCL_COMMON) flow/pte_port/hold_eco.tcl flow/pte_port/hold_route.tcl \
+	    $(BACK_TCL_COMMON) flow/pte_port/hold_eco.tcl flow/pte_port/route_changed.tcl \
 	    flow/scripts/clock_detours.py flow/scripts/clock_guides.py $(BACK_BUILD)/6_route.odb \
 	    --values "margin=$(HOLD_ECO_MARGIN_PS)" "detour=$(CLOCK_DETOUR_RATIO)" "threads=$(BACK_THREADS)" "tools=$(TOOL_VERSIONS)"
 
@@ -396,17 +418,7 @@ $(BACK_BUILD)/6_hold.odb: $(BACK_STAMPS)/hold_eco.hash
 	$(OPENROAD_PYTHON) flow/scripts/clock_guides.py $(BACK_BUILD)/6_route.odb \
 	    $(BACK_BUILD)/6_hold_placed.odb $(BACK_REPORTS)/6_6_clock_detours.txt \
 	    > $(BACK_LOGS)/6_hold_guides.log
-	touch $(BACK_BUILD)/6_hold_clear.txt
-	for attempt in $(HOLD_ROUTE_ATTEMPTS); do \
-	    log=$(BACK_LOGS)/6_hold_route_$$attempt.log; \
-	    $(BACK_ENV) STAGE_IN=$(BACK_BUILD)/6_hold_placed.odb STAGE_OUT=$@.$(PORT_RUN) \
-	        STAGE_SPEF_OUT=$(BACK_BUILD)/6_hold.spef STAGE_CLEAR=$(BACK_BUILD)/6_hold_clear.txt \
-	        $(BACK_OPENROAD) -log $$log flow/pte_port/hold_route.tcl && break; \
-	    grep -q 'DRT-1231' $$log || exit 1; \
-	    test $$attempt != 4 || exit 1; \
-	    sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log \
-	        >> $(BACK_BUILD)/6_hold_clear.txt; \
-	done
+	$(call route_changed,6_6_hold_eco,$(BACK_BUILD)/6_hold_placed.odb,$@.$(PORT_RUN),$(BACK_BUILD)/6_hold.spef,$(BACK_BUILD)/6_hold_clear.txt,$(BACK_LOGS)/6_hold_route)
 	$(OPENROAD_PYTHON) flow/scripts/clock_detours.py $@.$(PORT_RUN) \
 	    $(BACK_REPORTS)/6_6_clock_detours_after.txt --ratio $(CLOCK_DETOUR_RATIO)
 	mv $@.$(PORT_RUN) $@

@@ -66,28 +66,46 @@ set margin_ps  $::env(VT_SWAP_MARGIN_PS)
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-set cells [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max $margin_ps] {
-    foreach pin [[$path_end path] pins] {
-        set inst [$pin instance]
-        if {$inst ne "NULL"} { dict set cells [get_full_name $inst] $inst }
+proc path_cells {margin_ps} {
+    set cells [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $margin_ps] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst ne "NULL"} { dict set cells [get_full_name $inst] $inst }
+        }
     }
+    return $cells
 }
 
 # ------------------------------------------------------------------------------
 # Swap
 # ------------------------------------------------------------------------------
 
+# Each round swaps the cells of every endpoint's worst path within the
+# margin. A swap can leave a second path to the same endpoint the worst
+# one, so the rounds repeat until the margin is met or no cell is left to
+# swap.
+set swap_rounds 6
+
 set swapped 0
-dict for {name inst} $cells {
-    set master [[$inst cell] name]
-    if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|ICG|BUF|HB|TIE)} $master]} continue
-    set twin [string map {_ASAP7_75t_L _ASAP7_75t_SL} $master]
-    if {![llength [get_lib_cells -quiet */$twin]]} continue
-    replace_cell $inst $twin
-    puts "vt_swap: $name $master to $twin"
-    incr swapped
+set rounds  0
+for {set round 1} {$round <= $swap_rounds} {incr round} {
+    set round_swapped 0
+    dict for {name inst} [path_cells $margin_ps] {
+        set master [[$inst cell] name]
+        if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|ICG|BUF|HB|TIE)} $master]} continue
+        set twin [string map {_ASAP7_75t_L _ASAP7_75t_SL} $master]
+        if {![llength [get_lib_cells -quiet */$twin]]} continue
+        replace_cell $inst $twin
+        puts "vt_swap: round $round $name $master to $twin"
+        incr round_swapped
+    }
+    set rounds $round
+    incr swapped $round_swapped
+    set setup_round [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "vt_swap: round %d swapped %d cells, setup WNS %.1f ps" $round $round_swapped $setup_round]
+    if {$round_swapped == 0 || $setup_round >= $margin_ps} break
 }
 
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -95,6 +113,7 @@ set hold_after  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set record [open $report_dir/6_5_vt_swap.txt w]
 puts $record [format "%-28s %10.1f" "margin ps"            $margin_ps]
 puts $record [format "%-28s %10d"   "cells swapped"        $swapped]
+puts $record [format "%-28s %10d"   "rounds"               $rounds]
 puts $record [format "%-28s %10.1f" "setup WNS ps before"  $setup_before]
 puts $record [format "%-28s %10.1f" "setup WNS ps after"   $setup_after]
 puts $record [format "%-28s %10.1f" "hold WNS ps before"   $hold_before]

@@ -1,5 +1,5 @@
 # ==============================================================================
-# hold_route.tcl                Detailed route of the hold ECO's nets
+# route_changed.tcl             Detailed route of an ECO's changed nets
 # ==============================================================================
 
 source $::env(FLOW_DIR)/pte_port/corners.tcl
@@ -19,7 +19,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -setup -from [get_ports scan_en]
 
 set block  [ord::get_db_block]
-set record [open $report_dir/6_6_hold_eco.txt a]
+# The stage name prefixes the record and the reports, 6_4_eco for the
+# timing ECO and 6_6_hold_eco for the hold ECO.
+set stage  $::env(STAGE_NAME)
+set record [open $report_dir/$stage.txt a]
 
 # ------------------------------------------------------------------------------
 # Nets whose pins lost their access points
@@ -40,7 +43,7 @@ if {[llength $pins] > 0} {
         set split [string last "/" $pin]
         set inst  [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$split - 1}]]]]
         if {$inst eq "NULL"} {
-            error "hold_route: no instance for pin $pin"
+            error "route_changed: no instance for pin $pin"
         }
         set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
         if {[$net getWire] ne "NULL"} {
@@ -66,13 +69,13 @@ puts $record [format "%-28s %10d" "nets to route" $unrouted]
 if {$unrouted > 0} {
     remove_fillers
     detailed_route \
-        -output_drc           $report_dir/6_6_hold_drc.rpt \
+        -output_drc           $report_dir/${stage}_drc.rpt \
         -drc_report_iter_step 10 \
         -verbose              1
 
     set markers 0
-    if {[file exists $report_dir/6_6_hold_drc.rpt]} {
-        set drc_file [open $report_dir/6_6_hold_drc.rpt]
+    if {[file exists $report_dir/${stage}_drc.rpt]} {
+        set drc_file [open $report_dir/${stage}_drc.rpt]
         foreach line [split [read $drc_file] "\n"] {
             if {[string match "violation type:*" [string trim $line]]} {
                 incr markers
@@ -82,7 +85,7 @@ if {$unrouted > 0} {
     }
     puts $record [format "%-28s %10d" "router violations" $markers]
 
-    set antenna_count [check_antennas -report_file $report_dir/6_6_hold_antennas.txt]
+    set antenna_count [check_antennas -report_file $report_dir/${stage}_antennas.txt]
     puts $record [format "%-28s %10d" "antenna violations" $antenna_count]
 
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -97,7 +100,7 @@ write_db $::env(STAGE_OUT)
 # ------------------------------------------------------------------------------
 
 extract_for_corners $::env(STAGE_SPEF_OUT)
-write_timing_summary 6_6_hold_end $report_dir
+write_timing_summary ${stage}_end $report_dir
 puts $record [format "%-28s %10.1f" "setup WNS ps after" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $record [format "%-28s %10.1f" "hold WNS ps after"  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $record
