@@ -41,7 +41,11 @@ if {[llength $pins] > 0} {
     global_route -start_incremental
     foreach pin $pins {
         set split [string last "/" $pin]
-        set inst  [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$split - 1}]]]]
+        set name  [string range $pin 0 [expr {$split - 1}]]
+        set inst  [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $name]]
+        }
         if {$inst eq "NULL"} {
             error "route_changed: no instance for pin $pin"
         }
