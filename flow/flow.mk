@@ -218,6 +218,7 @@ BACK_STAMPS        := $(BACK_BUILD)/stamps
 BACK_LOGS          := $(BACK_BUILD)/logs
 BACK_REPORTS       := $(BACK_BUILD)/reports
 BACK_VIEWS         := $(BACK_BUILD)/views
+BACK_EARLY_VIEWS   := $(BACK_BUILD)/views_eco
 BACK_CORNERS       := SS TT FF
 
 # Global route keeps a quarter of every layer for the detailed router, and
@@ -245,7 +246,8 @@ BACK_ENV            = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow FLOW_THREADS=$(BACK_T
 
 BACK_TCL_COMMON    := flow/pte_port/corners.tcl flow/pte_port/reports.tcl flow/pte_port/settings.tcl
 
-.PHONY: pte_port-cts pte_port-route pte_port-eco pte_port-vt-swap pte_port-hold-eco pte_port-finish pte_port-views pte_port-back
+.PHONY: pte_port-cts pte_port-route pte_port-eco pte_port-vt-swap pte_port-hold-eco pte_port-finish pte_port-views \
+        pte_port-views-eco pte_port-back
 
 pte_port-cts:      $(BACK_BUILD)/5_cts.odb
 pte_port-route:    $(BACK_BUILD)/6_route.odb
@@ -254,6 +256,7 @@ pte_port-vt-swap:  $(BACK_BUILD)/6_vt.odb
 pte_port-hold-eco: $(BACK_BUILD)/6_hold.odb
 pte_port-finish:   $(BACK_BUILD)/6_final.gds
 pte_port-views:    $(BACK_VIEWS)/pte_port.lef
+pte_port-views-eco: $(BACK_EARLY_VIEWS)/pte_port.lef
 pte_port-back:     pte_port-finish pte_port-views
 
 # ------------------------------------------------------------------------------
@@ -479,6 +482,26 @@ $(BACK_VIEWS)/pte_port.lef: $(BACK_STAMPS)/views.hash
 	    $(BACK_ENV) PORT_CORNERS=$$corner STAGE_IN=$(BACK_BUILD)/6_final.odb \
 	        STAGE_SPEF_IN=$(BACK_BUILD)/6_final.spef VIEWS_DIR=$(BACK_VIEWS) \
 	        $(BACK_OPENROAD) -log $(BACK_LOGS)/8_views_$$corner.log flow/pte_port/abstract.tcl \
+	        || exit 1; \
+	done
+	test -s $@
+
+# Early views of the timing ECO's database let the top start while the
+# partition's threshold swap, hold ECO and final stage run. They carry the
+# ECO's sized write drivers. The hold ECO changes only paths inside the
+# partition, and the top's sign-off reads the final views.
+$(BACK_STAMPS)/views_eco.hash: $(BACK_BUILD)/6_eco.odb FORCE
+	@$(STAMP) $@ --files $(BACK_BUILD)/6_eco.odb $(BACK_BUILD)/6_eco.spef $(PORT_FUNC_SDC) \
+	    flow/pte_port/corners.tcl flow/pte_port/settings.tcl flow/pte_port/abstract.tcl \
+	    --values "corners=$(BACK_CORNERS)" "tools=$(TOOL_VERSIONS)"
+
+$(BACK_EARLY_VIEWS)/pte_port.lef: $(BACK_STAMPS)/views_eco.hash
+	@mkdir -p $(BACK_LOGS) $(BACK_EARLY_VIEWS)
+	rm -f $@
+	for corner in $(BACK_CORNERS); do \
+	    $(BACK_ENV) PORT_CORNERS=$$corner STAGE_IN=$(BACK_BUILD)/6_eco.odb \
+	        STAGE_SPEF_IN=$(BACK_BUILD)/6_eco.spef VIEWS_DIR=$(BACK_EARLY_VIEWS) \
+	        $(BACK_OPENROAD) -log $(BACK_LOGS)/8_views_eco_$$corner.log flow/pte_port/abstract.tcl \
 	        || exit 1; \
 	done
 	test -s $@

@@ -104,6 +104,12 @@ P36  pte_port  87c662d         place,        -162.7    -10,300.5    not      n/a
                                stopped                             kept
 P37  pte_port  0f5efc7         detailed      -39.7     -986.5       +2.7     0         0      10,716      P-P
                                route
+P38  pte_port  0f5efc7         detailed      -39.7     -986.5       +2.7     0         0      10,716      P-Q
+                (flow          route
+                a52ed6f)
+P38  pte_port  0f5efc7         timing ECO,   -12.4     -267.6       +7.5     0         0      not read    P-Q
+                (flow          changed nets
+                a52ed6f)       routed
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -152,4 +158,5 @@ P-N     ``pte_port_route_scan_order.rst``
 P-O     ``pte_port_hold_eco.rst``
 T-T     ``pte_top_route_p32_views.rst``
 P-P     ``pte_port_route_same_halt.rst``
+P-Q     ``pte_port_eco_changed_nets.rst``
 ======  =========================================

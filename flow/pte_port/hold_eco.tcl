@@ -124,6 +124,59 @@ foreach inst [$block getInsts] {
 foreach net $detours {
     dict set changed_nets [$net getName] $net
 }
+
+# Neighbours of changed cells
+#
+# The router stopped with DRT-1231 on pins of untouched cells beside new
+# ones (run P38's timing ECO, twice, each after 20 to 40 minutes of
+# routing). Cells within a quarter micron of a changed cell, in its row
+# or the rows next to it, therefore lose their nets' wires as well.
+set dbu        [$block getDbUnitsPerMicron]
+set halo_x     [expr {int(0.25 * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bucket     [expr {int(5.0 * $dbu)}]
+
+set buckets [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    for {set column [expr {[$box xMin] / $bucket}]} {$column <= [$box xMax] / $bucket} {incr column} {
+        dict lappend buckets "$column,$row" $inst
+    }
+}
+
+set neighbours [dict create]
+foreach inst [$block getInsts] {
+    set name  [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    set box  [$inst getBBox]
+    set x_lo [expr {[$box xMin] - $halo_x}]
+    set x_hi [expr {[$box xMax] + $halo_x}]
+    set y_lo [expr {[$box yMin] - $row_height}]
+    set y_hi [expr {[$box yMax] + $row_height}]
+    for {set row [expr {$y_lo / $row_height}]} {$row * $row_height < $y_hi} {incr row} {
+        for {set column [expr {$x_lo / $bucket}]} {$column <= $x_hi / $bucket} {incr column} {
+            if {![dict exists $buckets "$column,$row"]} continue
+            foreach other [dict get $buckets "$column,$row"] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x_lo || [$other_box xMin] > $x_hi} continue
+                if {[$other_box yMax] <= $y_lo || [$other_box yMin] >= $y_hi} continue
+                dict set neighbours [$other getName] $other
+            }
+        }
+    }
+}
+dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set changed_nets [$net getName] $net
+    }
+}
+puts $record [format "%-28s %10d" "neighbour cells" [dict size $neighbours]]
 dict for {name net} $changed_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
