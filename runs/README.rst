@@ -110,6 +110,9 @@ P38  pte_port  0f5efc7         detailed      -39.7     -986.5       +2.7     0  
 P38  pte_port  0f5efc7         timing ECO,   -12.4     -267.6       +7.5     0         0      not read    P-Q
                 (flow          changed nets
                 a52ed6f)       routed
+P38  pte_port  0f5efc7         threshold     +5.1      0            +7.5     0         0      not read    P-Q
+                (flow          swap
+                a52ed6f)
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records

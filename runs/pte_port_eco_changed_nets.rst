@@ -69,10 +69,24 @@ with no marker in eight passes and 53 minutes at 8 threads::
 The second and third attempts were run by hand with the make recipe's
 commands after the lookup was mended. The stage's stamp was then written
 after its database, so make took the database for stale, ran the stage
-again and removed it. The ECO is running again from the routed database,
-with the two pins listed from the start.
+again and removed it. The ECO ran again by hand from the routed database,
+with the two pins listed from the start, and repeated the same figures
+(2,774 markers after the first pass, none after the eighth, setup
+-12.4 ps on 55 endpoints).
 
-4. Results
+4. Threshold swap
+=================
+
+Two rounds of the swap took 206 logic cells on paths within 5 ps of setup
+to their SLVT twins, and no clock leaf buffer::
+
+    vt_swap: round 1 swapped 187 cells, setup WNS 4.2 ps
+    vt_swap: round 2 swapped 19 cells, setup WNS 5.1 ps
+
+Setup at SS went from -12.4 ps to +5.1 ps with no violator, and hold at
+FF stayed at +7.5 ps.
+
+5. Results
 ==========
 
 The figures below are the flow's own reports at SS, with hold at FF.
@@ -89,16 +103,19 @@ ECO route passes, time              not ended       8, 53 minutes
 ECO route markers                   not ended       0
 Setup after the ECO route           not ended       -12.4 ps, 55
 Hold at FF after the ECO route      not ended       +7.5 ps
+Threshold swap, cells and rounds    not ended       206, 2
+Setup after the swap                not ended       +5.1 ps, 0
+Hold at FF after the swap           not ended       +7.5 ps
 ==================================  ==============  ==============
 
 The route leaves the write outputs 7 to 24 ps over the 320 ps slew limit
 of the functional constraints, with their 50 fF load. The ECO's
 repair_design sizes those drivers, so the stage stays in the flow.
 
-5. Not run
+6. Not run
 ==========
 
-The threshold swap, the hold ECO with its cleared neighbours, the final
+The hold ECO with its cleared neighbours, the final
 stage, the views, the partition's sign-off, the top on these views and
 the own checks had not ended when this record was written. All figures
 rest on the typical-only SRAM views and are estimates.
