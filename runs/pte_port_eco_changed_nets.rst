@@ -86,7 +86,24 @@ to their SLVT twins, and no clock leaf buffer::
 Setup at SS went from -12.4 ps to +5.1 ps with no violator, and hold at
 FF stayed at +7.5 ps.
 
-5. Results
+5. Hold ECO
+===========
+
+With the margin of 8 ps at FF, one endpoint needed a hold cell. Six
+neighbouring cells lost their nets' wires with it, 13 nets in all::
+
+    endpoints under margin                1
+    neighbour cells                       6
+    cells added or changed                1
+    nets to reroute                      13
+
+The router's first pass over the whole partition left 124 markers and
+the second 65, after about 20 and 18 minutes. The route had not ended
+when this record was written, so the neighbour clearing is not yet shown
+to prevent a DRT-1231 stop, and the markers of so small a change were not
+traced to their cause.
+
+6. Results
 ==========
 
 The figures below are the flow's own reports at SS, with hold at FF.
@@ -112,10 +129,10 @@ The route leaves the write outputs 7 to 24 ps over the 320 ps slew limit
 of the functional constraints, with their 50 fF load. The ECO's
 repair_design sizes those drivers, so the stage stays in the flow.
 
-6. Not run
+7. Not run
 ==========
 
-The hold ECO with its cleared neighbours, the final
+The hold ECO's route, the final
 stage, the views, the partition's sign-off, the top on these views and
 the own checks had not ended when this record was written. All figures
 rest on the typical-only SRAM views and are estimates.
