@@ -113,6 +113,9 @@ P38  pte_port  0f5efc7         timing ECO,   -12.4     -267.6       +7.5     0  
 P38  pte_port  0f5efc7         threshold     +5.1      0            +7.5     0         0      not read    P-Q
                 (flow          swap
                 a52ed6f)
+P38  pte_port  0f5efc7         hold ECO      +5.1      0            +8.3     0         0      not read    P-Q
+                (flow
+                ad5b33b)
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records

@@ -97,11 +97,14 @@ neighbouring cells lost their nets' wires with it, 13 nets in all::
     cells added or changed                1
     nets to reroute                      13
 
-The router's first pass over the whole partition left 124 markers and
-the second 65, after about 20 and 18 minutes. The route had not ended
-when this record was written, so the neighbour clearing is not yet shown
-to prevent a DRT-1231 stop, and the markers of so small a change were not
-traced to their cause.
+The router's passes left 124, 65, 7, 7 and then no marker, in about an
+hour, with no DRT-1231 stop in this one attempt. One clean attempt does
+not show that the neighbour clearing prevents such stops, and the
+markers of so small a change were not traced to their cause. Setup
+stayed at +5.1 ps at SS and hold at FF rose to +8.3 ps::
+
+    SS       setup         5.1          0.0          0
+    FF       hold          8.3          0.0          0
 
 6. Results
 ==========
@@ -123,6 +126,8 @@ Hold at FF after the ECO route      not ended       +7.5 ps
 Threshold swap, cells and rounds    not ended       206, 2
 Setup after the swap                not ended       +5.1 ps, 0
 Hold at FF after the swap           not ended       +7.5 ps
+Hold ECO cells, markers             not ended       1, 0
+Setup, hold after the hold ECO      not ended       +5.1 ps, +8.3 ps
 ==================================  ==============  ==============
 
 The route leaves the write outputs 7 to 24 ps over the 320 ps slew limit
@@ -132,7 +137,7 @@ repair_design sizes those drivers, so the stage stays in the flow.
 7. Not run
 ==========
 
-The hold ECO's route, the final
+The final
 stage, the views, the partition's sign-off, the top on these views and
 the own checks had not ended when this record was written. All figures
 rest on the typical-only SRAM views and are estimates.
