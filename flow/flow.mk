@@ -325,10 +325,14 @@ define route_changed
 	done
 endef
 
+# Pins that an earlier run of the same placement named in DRT-1231 lose
+# their nets' wires before the first attempt.
+ECO_CLEAR_PINS     := flow/pte_port/eco_clear_pins.txt
+
 $(BACK_STAMPS)/eco.hash: $(BACK_BUILD)/6_route.odb FORCE
 	@$(STAMP) $@ --files $(BACK_BUILD)/6_route.odb $(BACK_BUILD)/6_route.spef \
 	    $(PORT_FUNC_SDC) $(BACK_TCL_COMMON) flow/pte_port/eco.tcl flow/pte_port/eco_route.tcl \
-	    flow/pte_port/route_changed.tcl \
+	    flow/pte_port/route_changed.tcl $(ECO_CLEAR_PINS) \
 	    --values "eco=$(PORT_ECO)" "floor=$(ROUTE_SETUP_FLOOR_PS)" "threads=$(BACK_THREADS)" \
 	    "tools=$(TOOL_VERSIONS)"
 
@@ -347,6 +351,7 @@ ifeq ($(PORT_ECO),reroute)
 	    STAGE_SPEF_OUT=$(BACK_BUILD)/6_eco.spef ROUTE_SETUP_FLOOR_PS=$(ROUTE_SETUP_FLOOR_PS) \
 	    $(BACK_OPENROAD) -log $(BACK_LOGS)/6_eco_route.log flow/pte_port/eco_route.tcl
 else
+	cp $(ECO_CLEAR_PINS) $(BACK_BUILD)/6_eco_clear.txt
 	$(call route_changed,6_4_eco,$(BACK_BUILD)/6_eco_placed.odb,$@.$(PORT_RUN),$(BACK_BUILD)/6_eco.spef,$(BACK_BUILD)/6_eco_clear.txt,$(BACK_LOGS)/6_eco_route)
 endif
 	mv $@.$(PORT_RUN) $@

@@ -30,11 +30,18 @@ set record [open $report_dir/$stage.txt a]
 
 # The router can stop with DRT-1231 on a pin of an untouched cell beside a
 # new one. The make recipe lists such pins from the failed attempt's log,
-# and their nets lose their wires here.
+# and from a seed list for the timing ECO, and their nets lose their wires
+# here.
 set pins {}
 if {[file exists $::env(STAGE_CLEAR)]} {
     set handle [open $::env(STAGE_CLEAR)]
-    set pins [lsort -unique [split [string trim [read $handle]] "\n"]]
+    foreach line [split [read $handle] "\n"] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match "#*" $line]} {
+            lappend pins $line
+        }
+    }
+    set pins [lsort -unique $pins]
     close $handle
 }
 if {[llength $pins] > 0} {
