@@ -92,8 +92,10 @@ set route_adjustments {
 set far_repeater_cell   BUFx4_ASAP7_75t_L
 
 # Overflow that the router's extra rounds have not removed by then stays,
-# and the stage stops on it with the congestion report and map.
-set route_congestion_iterations 15
+# and the stage stops on it with the congestion report and map. On the
+# final views of run P39 the top's M6 overflow in the west strips took 17
+# rounds to clear, and 217 gcells were left after 15.
+set route_congestion_iterations 30
 
 # The SLVT cells sit on rows of their own implant, which take the SLVT
 # fillers.
