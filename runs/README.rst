@@ -116,6 +116,9 @@ P38  pte_port  0f5efc7         threshold     +5.1      0            +7.5     0  
 P38  pte_port  0f5efc7         hold ECO      +5.1      0            +8.3     0         0      not read    P-Q
                 (flow
                 ad5b33b)
+P39  pte_port  0f5efc7         sign-off      +5.1      0            +8.3     0         0      10,737      P-R
+                (flow
+                b03d9cb)
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -165,4 +168,5 @@ P-O     ``pte_port_hold_eco.rst``
 T-T     ``pte_top_route_p32_views.rst``
 P-P     ``pte_port_route_same_halt.rst``
 P-Q     ``pte_port_eco_changed_nets.rst``
+P-R     ``pte_port_signoff_p39.rst``
 ======  =========================================

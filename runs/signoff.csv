@@ -8,18 +8,18 @@ pte_port,bench_landed_gbps,427
 pte_port,bench_load_end_ns,4260.7
 pte_port,bench_load_start_ns,1320.7
 pte_port,bench_occupancy_latency_cycles,3
-pte_port,cell_area_um2,8764.33
+pte_port,cell_area_um2,8798.24
 pte_port,core_area_um2,17904.7
 pte_port,die_area_um2,18281.7
 pte_port,excepted_endpoints,0
 pte_port,exceptions,3
-pte_port,hold_slack_ns,0.007573
+pte_port,hold_slack_ns,0.008266
 pte_port,period_ns,1.176
-pte_port,power_mw,45.1029
-pte_port,setup_slack_ns,0.008773
-pte_port,synth_cells,57796
+pte_port,power_mw,44.9821
+pte_port,setup_slack_ns,0.005056
+pte_port,synth_cells,58115
 pte_port,timed_endpoints,49581
-pte_port,wire_length_um,518852
+pte_port,wire_length_um,509908
 pte_top,bench_data_latency_cycles,6
 pte_top,bench_grant_latency_cycles,8
 pte_top,bench_grant_rate_pct,100
