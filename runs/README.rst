@@ -119,6 +119,10 @@ P38  pte_port  0f5efc7         hold ECO      +5.1      0            +8.3     0  
 P39  pte_port  0f5efc7         sign-off      +5.1      0            +8.3     0         0      10,737      P-R
                 (flow
                 b03d9cb)
+T22  pte_top   0f5efc7, P39    global route  0.0       0            +22.9    0         n/a    not read    T-U
+                route views    (trial)
+T23  pte_top   0f5efc7, P39    final         0.0       0            +7.0     0         0      not read    T-U
+                views
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -169,4 +173,5 @@ T-T     ``pte_top_route_p32_views.rst``
 P-P     ``pte_port_route_same_halt.rst``
 P-Q     ``pte_port_eco_changed_nets.rst``
 P-R     ``pte_port_signoff_p39.rst``
+T-U     ``pte_top_route_p39_views.rst``
 ======  =========================================

@@ -1,0 +1,90 @@
+.. ============================================================================
+.. pte_top_route_p39_views.rst   Top on the current RTL with P39's views
+.. ============================================================================
+
+=======================================================
+Top on the current RTL with the partition's P39 views
+=======================================================
+
+:Runs: T22 (trial) and T23
+:Stages: top-abstract to top-finish (``make top-finish TOP_PARTITION_VIEWS=build/pte_port/views``)
+:RTL commit: 0f5efc7
+:Flow commit: 66ba926 (T23)
+:Partition views: run P39, final database (T23), routed database (T22)
+:Threads: 8
+
+1. Purpose
+==========
+
+T23 is the top's layout on the current RTL and on the final views of the
+signed-off partition run P39. T22 was a trial on views written by hand
+from P39's routed database, with ``flow/pte_port/abstract.tcl`` one
+corner a session, started while the partition's ECOs ran. Its LEF is
+equal to that of the final views, and it was stopped in its detailed
+route once the final views were written. No figure of T22 stands for
+the layout.
+
+A first trial on views of P39's clock tree database stopped at the tree
+stage. Those views gave 361.8 ps of partition insertion at SS, against
+295.2 ps from the routed database, and the top's mean insertion came to
+758.1 ps against the 720 ps target. Views of an unrouted partition are
+therefore no ground for the top's tree.
+
+2. Global route overflow
+========================
+
+T23's first global route stopped with 217 overflows on M6, where T22's
+had cleared its overflow in 11 of the router's 15 extra rounds::
+
+    M6     513688     44874     8.74%     3 /  0 / 217
+    global_route: 217 gcell overflows; see build/pte_top/reports/route_congestion.rpt
+
+The final views gave 4,287 hold cells at the tree stage against 4,003 in
+T22, and M6 demand rose from 37,408 to 44,874. Two trials of the global
+route on T23's tree database separated the causes. With 50 extra rounds
+the overflow cleared after 17. With M6 held back by 0.05 instead of 0.10
+and 15 rounds, the same 217 overflows were left, so the overflow is a
+detour that needs more rounds and not a lack of M6 tracks. The route
+stage now allows 30 extra rounds (commit 66ba926), which leaves a route
+that clears earlier unchanged. T23's second global route cleared after
+17 rounds.
+
+3. Results
+==========
+
+The figures below come from the flow's reports.
+
+======================================  ==============  ==============
+Figure                                  T22 (trial)     T23
+======================================  ==============  ==============
+Partition insertion at SS (view)        295.2 ps        294.9 ps
+Top clk insertion at SS, mean           672.5 ps        679.5 ps
+Shift-mode hold cells at the tree       not read        523
+Tree stage hold cells                   4,003           4,287
+Global route overflow, rounds           0, 11           0, 17
+Setup and hold at SS after route hold   0.0, +22.9 ps   0.0, +25.6 ps
+Detailed route markers                  stopped         0
+Setup at SS after detailed route        stopped         -16.4 ps
+Hold ECO endpoints, slew nets           stopped         1,442, 180
+ECO route markers                       stopped         0
+Second slew round nets                  stopped         31
+Second ECO route markers                stopped         0
+Threshold swap cells                    stopped         72
+Final setup at SS                       stopped         0.0 ps (met)
+Final hold at SS and FF                 stopped         +28.1, +7.0 ps
+Top clk insertion at SS, final mean     stopped         651.9 ps
+======================================  ==============  ==============
+
+The worst shift-mode hold path before repair again ends at the register
+crossing's request synchronizer, at -581.1 ps, where T21 read -604.1 ps.
+
+The threshold swap took setup at SS from -33.7 ps to 0.0 ps with its
+25 ps margin. T23's run from the tree stage to its GDS took 2 h 11 min
+at 8 threads, of which the two ECO routes took 38 and 39 minutes.
+
+4. Not checked
+==============
+
+The top's sign-off and the own checks on T23 had not ended when this
+record was written. All timing figures rest on the typical-only SRAM
+views and are estimates.
