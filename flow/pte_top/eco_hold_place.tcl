@@ -48,6 +48,21 @@ global_route -start_incremental
 set db           [ord::get_db]
 set dbu          [$block getDbUnitsPerMicron]
 set slew_master  [$db findMaster $eco_slew_buffer]
+
+# A net driven by a buffer stronger than the ECO's buffer gets a copy of
+# its driver instead. In run T23, BUFx4 slew buffers took the 70 to 88
+# scan enable loads of each segment of a station's BUFx24 chain and left
+# 429 of them at up to 355 ps at SS.
+proc slew_buffer_master {net default_master} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^BUFx(\d+)} [$master getName] -> drive] && $drive > 4} {
+      return $master
+    }
+  }
+  return $default_master
+}
 set slew_count   0
 set missing      0
 set handle [open $::env(ECO_SLEW_LIST)]
@@ -69,7 +84,7 @@ foreach line [split [read $handle] "\n"] {
   }
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
-  set buffer [odb::dbInst_create $block $slew_master ${slew_prefix}_$slew_count]
+  set buffer [odb::dbInst_create $block [slew_buffer_master $net $slew_master] ${slew_prefix}_$slew_count]
   set buffer_net [odb::dbNet_create $block ${slew_prefix}_net_$slew_count]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
