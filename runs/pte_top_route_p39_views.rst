@@ -9,7 +9,7 @@ Top on the current RTL with the partition's P39 views
 :Runs: T22 (trial) and T23
 :Stages: top-abstract to top-finish (``make top-finish TOP_PARTITION_VIEWS=build/pte_port/views``)
 :RTL commit: 0f5efc7
-:Flow commit: 66ba926 (T23)
+:Flow commit: 66ba926 (T23), sign-off on 422a16a
 :Partition views: run P39, final database (T23), routed database (T22)
 :Threads: 8
 
@@ -82,9 +82,52 @@ The threshold swap took setup at SS from -33.7 ps to 0.0 ps with its
 25 ps margin. T23's run from the tree stage to its GDS took 2 h 11 min
 at 8 threads, of which the two ECO routes took 38 and 39 minutes.
 
-4. Not checked
+4. Sign-off
+===========
+
+T23's sign-off ran every check but lvs (``--only``, since lvs outgrows
+the machine, section 1 of the README), with ``--record``, in 49 minutes
+at 12 cores. It passed 27 checks and failed electrical::
+
+    FAIL  electrical   11 of 13 items passed, 115 s
+      fail slew/func/SS: 429 pins over; worst u_station2/noc_wr_data[10]$_DFF_P_/SE
+      0.3554 ns (at most 0.32)
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL pte_top (not signed off): 27 passed; failed: electrical
+
+==================================  ===============================
+Figure                              T23 sign-off
+==================================  ===============================
+Setup at SS                         0.0 ps (latch, ``u_port1``
+                                    scan output to its lockup)
+Hold at SS and FF                   +28.1 ps, +7.0 ps
+IR drop, VDD and VSS                1.78% and 1.76% against 2%
+Mutants, all and control            28 of 30, 20 of 20
+Worst slew at SS                    355.4 ps against 320 ps (fail)
+==================================  ===============================
+
+5. Electrical failure
+=====================
+
+All 429 pins over the limit are scan enable pins of the NoC output
+stations. Placement built each station's scan enable as a chain of
+BUFx24 segments of 60 to 82 loads. The ECO's first slew round listed 20
+of those segments at 248 to 262 ps, against its 240 ps limit, and put one
+BUFx4 ahead of all the loads of each. The second round read 21 such nets
+at 310 to 388 ps and buffered them again with BUFx4, which left 70 to 88
+loads on each of the nine last buffers::
+
+    u_station2/noc_wr_addr[8]$_DFF_P_/SE     ... spine     262.2   (first round)
+    u_station3/noc_wr_addr[9]$_DFF_P_/SE     ... spine     388.1   (second round)
+    eco_slew_second_net_9 over=88 fanout=88 driver=eco_slew_second_9 BUFx4_ASAP7_75t_L
+
+A slew buffer now copies the net's driver where that is a buffer
+stronger than BUFx4 (commit c3e3ceb). That mend has not been in a layout
+run, so electrical stays failed on T23.
+
+6. Not checked
 ==============
 
-The top's sign-off and the own checks on T23 had not ended when this
-record was written. All timing figures rest on the typical-only SRAM
-views and are estimates.
+The top's lvs did not run (the 'tool:' row). The own checks on T23 are
+recorded in the README. All timing, IR and power figures rest on the
+typical-only SRAM views and are estimates.

@@ -29,16 +29,16 @@ pte_top,bench_landed_gbps,427
 pte_top,bench_load_end_ns,4260.7
 pte_top,bench_load_start_ns,1320.7
 pte_top,bench_occupancy_latency_cycles,3
-pte_top,cell_area_um2,4473.09
-pte_top,core_area_um2,95820.9
-pte_top,die_area_um2,97163
+pte_top,cell_area_um2,4428.3
+pte_top,core_area_um2,96160.1
+pte_top,die_area_um2,97504.5
 pte_top,excepted_endpoints,188
-pte_top,exceptions,10
-pte_top,hold_slack_ns,0.007815
+pte_top,exceptions,9
+pte_top,hold_slack_ns,0.006967
 pte_top,max_delays_ns,1.176
 pte_top,period_ns,1.176
-pte_top,power_mw,193.02
+pte_top,power_mw,193.422
 pte_top,setup_slack_ns,0
-pte_top,synth_cells,15336
-pte_top,timed_endpoints,32111
-pte_top,wire_length_um,437441
+pte_top,synth_cells,15337
+pte_top,timed_endpoints,37436
+pte_top,wire_length_um,461321
