@@ -122,8 +122,17 @@ loads on each of the nine last buffers::
     eco_slew_second_net_9 over=88 fanout=88 driver=eco_slew_second_9 BUFx4_ASAP7_75t_L
 
 A slew buffer now copies the net's driver where that is a buffer
-stronger than BUFx4 (commit c3e3ceb). That mend has not been in a layout
-run, so electrical stays failed on T23.
+stronger than BUFx4 (commit c3e3ceb). T23's ECO stage was run again with
+that mend from the same routed database, and stopped after its first ECO
+route and second slew pick for lack of session time. The first round
+placed the same 180 slew buffers, now 152 BUFx4, 4 BUFx6f and 24 BUFx24,
+and routed them with no marker. The second pick then listed 7 nets over
+280 ps, one of them a scan enable net, against 31 and 21 in T23::
+
+    u_station2/skid_word[426]$_DFF_P_/SE    ... spine     282.3
+
+No routed database, GDS or sign-off of the mended ECO exists, so
+electrical stays failed on T23.
 
 6. Not checked
 ==============
