@@ -127,7 +127,8 @@ that mend from the same routed database, and stopped after its first ECO
 route and second slew pick for lack of session time. The first round
 placed the same 180 slew buffers, now 152 BUFx4, 4 BUFx6f and 24 BUFx24,
 and routed them with no marker. The second pick then listed 7 nets over
-280 ps, one of them a scan enable net, against 31 and 21 in T23::
+280 ps, one of them a scan enable net, against 31 nets, 21 of them
+scan enable nets, in T23::
 
     u_station2/skid_word[426]$_DFF_P_/SE    ... spine     282.3
 
