@@ -848,8 +848,9 @@ pool              four ports granting at the reserve, returns and credits, and t
 resets            each reset alone and both together, at minimum length, in mid-traffic and in
                   each cycle of a register transfer, a core reset in each cycle of an
                   ``EPOCH_BASE`` write while the other ports pick, an access in the first
-                  cycle after each, the first pick after a core reset, and a fabric reset
-                  swept over the data phase of a register write
+                  cycle after each, the first pick after a core reset, a fabric reset
+                  swept over the data phase of a register write, and a core reset in each
+                  cycle of a burst of protocol errors, after which ``ERROR_COUNT`` reads 0
 ahb               register map, responses, wait states and ERROR cases
 idle              idle links for the idle-power figure
 ordering          A, B, A picks in three cycles, one-chunk messages of one sender, multi-chunk

@@ -3459,6 +3459,62 @@ module pte_top_tb;
     check(taken > 0, "bench: no fabric reset came after the write was handed to the core");
   endtask
 
+  // A core reset in each cycle of a burst of protocol errors. Every port
+  // receives one-beat frames of opcode GRANT from a DISABLED sender, one
+  // per cycle, and the ports count their errors one per cycle. However
+  // many errors were still being counted when the reset took effect,
+  // ERROR_COUNT reads 0 once it ends (section 2.2). A first burst with no
+  // reset shows that each frame counts.
+  localparam int ERROR_BURST = 8;
+
+  function automatic Frame error_burst(int s, longint start);
+    Frame frame = new;
+    frame.name = "error burst";
+    for (int i = 0; i < ERROR_BURST; i++) begin
+      beat_t beat = announce_beat(s, random_base(), 64);
+      beat.data[8*14 +: 8] = OP_GRANT;
+      frame.beats.push_back(beat);
+    end
+    frame.start_cycle = start;
+    return frame;
+  endfunction
+
+  task automatic resets_core_meets_errors();
+    logic [31:0] value;
+    int          response;
+    longint      start;
+    wait_quiet(6000);
+    core_reset(minimum_reset_ns);
+    wait_cycles(12);
+
+    // Counted in full
+    start = cycle + 20;
+    for (int p = 0; p < PORTS; p++) inject(p, error_burst(5 + 13 * p, start));
+    wait_until_cycle(start + ERROR_BURST + 30);
+    for (int p = 0; p < PORTS; p++) begin
+      check(models[p].error_low == ERROR_BURST, "bench: the scoreboard did not count the burst");
+      expect_count(p, ERROR_COUNT, ERROR_BURST, "ERROR_COUNT",
+                   $sformatf("after %0d frames of opcode GRANT", ERROR_BURST));
+    end
+
+    // Core reset from the burst's first cycle to past its last count
+    for (int k = 0; k < ERROR_BURST + 16; k++) begin
+      start = cycle + 20;
+      for (int p = 0; p < PORTS; p++) inject(p, error_burst(5 + 13 * p, start));
+      wait_until_cycle(start + k);
+      #(period_ns / 4.0);
+      core_reset(minimum_reset_ns);
+      repeat (4) @(posedge hclk);
+      for (int p = 0; p < PORTS; p++) begin
+        ahb_read(port_address(p, ERROR_COUNT), value, response);
+        check(response == OKAY && value == 32'd0,
+              $sformatf("port %0d ERROR_COUNT %0d (response %0d) after a core reset in cycle %0d of a burst of %0d protocol errors, 0 expected",
+                        p, value, response, k, ERROR_BURST));
+      end
+    end
+    reinitialize(8'h70);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     int          response;
@@ -3531,6 +3587,7 @@ module pte_top_tb;
     resets_core_across_epoch_base();
     resets_test_mode();
     resets_fabric_in_data_phase();
+    resets_core_meets_errors();
   endtask
 
   // ===========================================================================
