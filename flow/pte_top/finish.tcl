@@ -63,3 +63,49 @@ foreach corner $repair_corners {
     -digits 1 > $report_dir/final_hold_$corner.txt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt
+
+# ------------------------------------------------------------------------------
+# Nets of the slew rounds
+# ------------------------------------------------------------------------------
+
+# Every net on either side of a buffer that the ECO's slew rounds placed is
+# listed with its worst load slew at the slow corner, so that a round which
+# moves a slow load to another net shows there.
+proc worst_load_slew {net} {
+  set worst 0.0
+  set worst_pin ""
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set slew [get_property $load slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $load]
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+set handle [open $report_dir/final_slew_buffers.txt w]
+puts $handle [format "%-28s %-22s %-5s %6s %9s  %s" buffer master side loads "slew ps" "worst load"]
+set buffers 0
+set worst_all 0.0
+set names {}
+foreach inst [get_cells eco_slew_*] {
+  lappend names [get_full_name $inst]
+}
+foreach name [lsort -dictionary $names] {
+  set inst   [get_cells $name]
+  set master [get_name [get_lib_cells -of_objects $inst]]
+  foreach side {A Y} {
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "lib_pin_name==$side"]]
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+    lassign [worst_load_slew $net] slew pin
+    set worst_all [expr {max($worst_all, $slew)}]
+    puts $handle [format "%-28s %-22s %-5s %6d %9.1f  %s" [get_full_name $inst] $master \
+      [expr {$side eq "A" ? "input" : "output"}] $loads $slew $pin]
+  }
+  incr buffers
+}
+puts $handle [format "%-28s %10d" "slew buffers" $buffers]
+puts $handle [format "%-28s %10.1f" "worst load slew ps" $worst_all]
+close $handle
+puts "finish: $buffers slew buffers listed, worst load slew [format %.1f $worst_all] ps"
