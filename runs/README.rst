@@ -123,6 +123,12 @@ T22  pte_top   0f5efc7, P39    global route  0.0       0            +22.9    0  
                 route views    (trial)
 T23  pte_top   0f5efc7, P39    final         0.0       0            +7.0     0         0      not read    T-U
                 views
+P40  pte_port  0f5efc7         final, views  +5.1      0            +8.3     0         0      not read    T-V
+                (flow
+                41c3558)
+T24  pte_top   0f5efc7, P39    final,        0.0       0            +7.9     0         0      not read    T-V
+                views           electrical
+                                and slack
 ===  ========  ==============  ============  ========  ===========  =======  ========  =====  ==========  ========
 
 2 Records
@@ -174,4 +180,5 @@ P-P     ``pte_port_route_same_halt.rst``
 P-Q     ``pte_port_eco_changed_nets.rst``
 P-R     ``pte_port_signoff_p39.rst``
 T-U     ``pte_top_route_p39_views.rst``
+T-V     ``pte_top_eco_slew_copy.rst``
 ======  =========================================
