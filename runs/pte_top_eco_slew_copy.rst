@@ -137,12 +137,26 @@ Hold, worst of SS and FF            +7.0 ps         +7.9 ps
 5. Not checked
 ==============
 
-The top's other sign-off checks did not run on T24 before this record
-was written, so the top is not signed off on it: lock, design, bench,
-coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-frozen, placement, macros, grid, routing, antenna, power, ir, drc,
-corners, parasitics, clocks, sdc, constrained, exceptions, rebuilt,
-levels, goals, faults and record. The top's lvs stays a 'tool:' row and
-was not tried again. Of the own checks, only flat timing was started on
-T24 and P40 (section 1 of the README gives what ended). All timing, IR and
-power figures rest on the typical-only SRAM views and are estimates.
+A second run on T24 (``--only`` with twelve layout and timing checks,
+4 cores) had printed these lines when this record was written, and had
+not ended, so it gives no verdict::
+
+    PASS  size         2 of 2 items passed, 45 s
+    PASS  structure    7 of 7 items passed, 57 s
+    PASS  placement    4 of 4 items passed, 130 s
+    PASS  grid         7 of 7 items passed, 223 s
+    PASS  macros       7 of 7 items passed, 376 s
+    PASS  parasitics   3 of 3 items passed, 381 s
+    PASS  corners      11 of 11 items passed, 381 s
+    PASS  routing      6 of 6 items passed, 558 s
+
+The other checks of that run (clocks, sdc, constrained, exceptions) had
+not ended, and the top's remaining checks did not run on T24, so the top
+is not signed off on it: lock, design, bench, coverage, mutants, gatesim,
+equiv, rtl, crossings, frozen, antenna, power, ir, drc, rebuilt, levels,
+goals, faults and record. The top's lvs stays a 'tool:' row and was not
+tried again. P40's whole sign-off run had passed 11 checks and had not
+ended. Flat timing on P40 and T24 had stitched both corners' parasitics
+and not ended its first mode, and the other own checks did not run. All
+timing, IR and power figures rest on the typical-only SRAM views and are
+estimates.
